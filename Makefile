@@ -77,6 +77,35 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
+# Routing, fill cells and the GDS
+ROUTE_INPUTS = flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
+	flow/scripts/tie_padding.tcl flow/scripts/supply_connect.tcl
+FINISH_INPUTS = flow/config.mk
+
+.PHONY: grt route gds
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_STAMPS)/route.sha: FORCE
+	@python3 flow/scripts/content_stamp.py $@ $(ROUTE_INPUTS)
+$(FLOW_STAMPS)/finish.sha: FORCE
+	@python3 flow/scripts/content_stamp.py $@ $(FINISH_INPUTS)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
 # Insertion delay and skew of eng_clk at each corner and mode
 .PHONY: cts-check
 cts-check: cts

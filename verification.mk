@@ -16,14 +16,51 @@ xprop:
 bench-signoff:
 	signoff run signoff/swr_engine.toml --only lock,design,bench --out build/signoff_bench
 
-# Full sign-off: the flow as far as it is built, the sign-off command and the project's own checks.
-# The flow has no routing stage yet, so the sign-off command and the scan flush fail on the missing
-# final layout, and every miss stands in signoff/pending.
-.PHONY: signoff
-signoff: cts
-	-signoff run signoff/swr_engine.toml --out build/signoff/swr_engine
-	tests/xprop/run.sh
-	tests/trace/run_trace.sh
-	$(MAKE) cts-check
-	ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit tests/floorplan/check_floorplan.tcl
-	tests/scan/run_flush.sh $(FLOW_RESULTS)/6_final.odb
+# Full sign-off: the flow to GDS, the sign-off command and our own checks on the final layout.
+# Each step keeps its log and exit status under build/signoff/own and always succeeds, so that
+# make runs every step. The signoff target then prints one line a step and fails if any failed.
+SIGNOFF_OUT = build/signoff/swr_engine
+SIGNOFF_OWN = build/signoff/own
+SIGNOFF_CORES ?= 8
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The sign-off command names each SPEF after its corner, here the kit's default corners
+SIGNOFF_CORNER_slow = ss_100C_1v60
+SIGNOFF_CORNER_fast = ff_n40C_1v95
+CLOCK_STEPS = clock-slow-func clock-slow-shift clock-fast-func clock-fast-shift
+SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) floorplan
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		log=$(SIGNOFF_OWN)/$$step.log; \
+		status=none; seconds=0; \
+		if [ -s $(SIGNOFF_OWN)/$$step.status ]; then read status seconds < $(SIGNOFF_OWN)/$$step.status; fi; \
+		if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		detail=$$(grep -E '^(SIGNOFF [A-Z]+ |SCAN (PASS|FAIL)|XPROP (PASS|FAIL)|trace: )' $$log 2>/dev/null | tail -n 1); \
+		[ -n "$$detail" ] || detail=$$(grep -m 1 '^FAIL' $$log 2>/dev/null); \
+		[ -n "$$detail" ] || detail=$$(grep -v '^[[:space:]]*$$' $$log 2>/dev/null | tail -n 1); \
+		printf '%s %-17s exit %-4s %6s s  %s\n' $$verdict $$step $$status $$seconds "$$(echo "$$detail" | cut -c 1-140)"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(SIGNOFF_OWN)"; exit 1; fi
+
+# Step commands
+signoff-command: STEP = signoff run signoff/swr_engine.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+signoff-xprop: STEP = tests/xprop/run.sh
+signoff-trace: STEP = tests/trace/run_trace.sh
+signoff-scan: STEP = OUT_DIR=$(SIGNOFF_OWN)/scan tests/scan/run_flush.sh $(FINAL_ODB)
+signoff-floorplan: STEP = ODB=$(FINAL_ODB) openroad -no_splash -exit -threads 1 tests/floorplan/check_floorplan.tcl
+
+# The clock check reads the parasitics that the sign-off command extracted for its corner
+$(addprefix signoff-,$(CLOCK_STEPS)): signoff-command
+$(addprefix signoff-,$(CLOCK_STEPS)): CORNER = $(word 3,$(subst -, ,$@))
+$(addprefix signoff-,$(CLOCK_STEPS)): STEP = ODB=$(FINAL_ODB) CORNER=$(CORNER) MODE=$(word 4,$(subst -, ,$@)) \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(CORNER)).spef FLOW_VIEWS=$(FLOW_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_splash -exit -threads 4 tests/clock/check_clock_tree.tcl
+
+$(addprefix signoff-,$(SIGNOFF_STEPS)): gds
+	@mkdir -p $(SIGNOFF_OWN)
+	@rm -f $(SIGNOFF_OWN)/$(@:signoff-%=%).status
+	@echo "signoff: $(@:signoff-%=%) started, log in $(SIGNOFF_OWN)/$(@:signoff-%=%).log"
+	@start=$$(date +%s); ( $(STEP) ) > $(SIGNOFF_OWN)/$(@:signoff-%=%).log 2>&1; \
+		echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_OWN)/$(@:signoff-%=%).status

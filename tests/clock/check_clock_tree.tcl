@@ -1,5 +1,5 @@
 # Insertion delay and skew of eng_clk on a database with a built tree
-# openroad -exit check_clock_tree.tcl, with ODB, CORNER (slow or fast) and MODE (func or shift) set
+# openroad -exit check_clock_tree.tcl, with ODB, CORNER (slow or fast), MODE (func or shift) and, on a routed database, SPEF set
 set odb_file $::env(ODB)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -22,8 +22,75 @@ foreach lib $sram_libs {
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database is judged only on the SPEF extracted from it. Estimates there would hide
+# the detour of every routed clock net, so a missing or unreadable SPEF ends the check.
+set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef_file eq "" && $routed} {
+  puts "FAIL parasitics: $odb_file is routed and no SPEF was given"
+  exit 1
+}
+if {$spef_file ne "" && !([file isfile $spef_file] && [file size $spef_file] > 0)} {
+  puts "FAIL parasitics: no SPEF at $spef_file"
+  exit 1
+}
+if {$spef_file eq ""} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+} else {
+  # The sign-off extraction writes *DIVIDER | when flat names hold a slash, and the reader must use the same one
+  set divider /
+  set spef [open $spef_file]
+  while {[gets $spef line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    if {[string match {\*D_NET*} $line]} break
+  }
+  close $spef
+  sta::set_path_divider $divider
+  read_spef $spef_file
+  sta::set_path_divider /
+  set parasitics "SPEF $spef_file"
+}
+puts "parasitics: $parasitics"
+
+# Tree drivers, from the clock port through buffers and clock gates
+set tree_drivers {}
+set tree_nets [list [[[ord::get_db_block] findBTerm eng_clk] getNet]]
+set visited [dict create]
+while {[llength $tree_nets]} {
+  set net [lindex $tree_nets end]
+  set tree_nets [lrange $tree_nets 0 end-1]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} continue
+    if {[$master isSequential] && ![string match *sdlclkp* [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend tree_drivers "[[$iterm getInst] getName]/[[$output getMTerm] getName]"
+        lappend tree_nets [$output getNet]
+      }
+    }
+  }
+}
+set bare_drivers {}
+if {$spef_file ne ""} {
+  foreach name $tree_drivers {
+    if {![sta::parasitics_annotated [sta::find_pin $name] [sta::cmd_scene]]} {
+      lappend bare_drivers $name
+    }
+  }
+}
 
 # Sinks: register clock pins, the registers behind the clock gates among them, and SRAM clock pins
 set sinks {}
@@ -131,6 +198,10 @@ result [expr {[llength [dict get $arrivals sram]] == 16}] "$tag: [llength [dict 
 result [expr {[llength [dict get $arrivals gated]] > 0 && [llength [dict get $arrivals ungated]] > 0}] \
   "$tag: [llength [dict get $arrivals gated]] gated and [llength [dict get $arrivals ungated]] ungated register sinks"
 result [expr {$missing == 0}] "$tag: $missing sinks without an arrival"
+if {$spef_file ne ""} {
+  result [expr {[llength $tree_drivers] > 0 && ![llength $bare_drivers]}] \
+    "$tag: [llength $bare_drivers] of [llength $tree_drivers] clock-tree nets without SPEF parasitics[expr {[llength $bare_drivers] ? ", [lindex $bare_drivers 0] first" : ""}]"
+}
 if {[llength $all]} {
   set sorted [lsort -real -index 0 $all]
   lassign [lindex $sorted 0] earliest earliest_pin

@@ -195,7 +195,7 @@ check signal_pin_layers [expr {![llength $high_pins]}] "signal pins above met4: 
 
 # Scan chains
 proc is_buffer {inst} {
-  return [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__((clk)?buf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 proc clock_root {inst} {
