@@ -52,8 +52,11 @@ export MIN_ROUTING_LAYER = met1
 export REMOVE_ABC_BUFFERS = 1
 
 # Placement
-# The channel table region is filled to 55% of its area, which the placer counts as 59 to 62%.
-export PLACE_DENSITY = 0.65
+# At 0.65 with the table region filled to 55%, global routing overflowed by 82,911 after five of its
+# extra passes over the whole centre of the block (runs/route_1.rst). The die is three quarters
+# free, so both densities come down to spread the logic.
+export REGION_DENSITY ?= 0.38
+export PLACE_DENSITY ?= 0.45
 export PRE_IO_PLACEMENT_TCL = $(SWR_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SWR_SCRIPTS)/post_global_place.tcl
 export POST_MACRO_PLACE_TCL = $(SWR_SCRIPTS)/regions.tcl
@@ -80,6 +83,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
+export CLOCK_WIDE_WIRES ?= 1
 
 # Run
 export NUM_CORES ?= 8

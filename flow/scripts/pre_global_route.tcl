@@ -2,10 +2,23 @@
 source [file join [file dirname [info script]] tie_padding.tcl]
 
 # Layer adjustments
-# The stock 0.2 on every layer overflowed around the table (runs/placement_1.rst). Less derating on
-# met3 and met4 gives the long table nets room above the cell pins, and more on met1 and met2
-# keeps pin access free for the detailed router.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Most of the overflow around the table was horizontal, so met1 keeps most of its tracks. met3 and
+# met4 give the long table nets room above the cell pins.
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# Engine clock trunk and upper tree levels at double width and spacing on met3 and met4
+# These nets span up to half the die, where wire resistance sets most of the insertion delay.
+if {$::env(CLOCK_WIDE_WIRES)} {
+  create_ndr -name clock_wide -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
+  set wide_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^eng_clk_(trunk_[a-z]+(_[0-9]+)?|north_[0-9]+|south_[0-9]+|north_[0-9]+_[0-9]+|south_[0-9]+_[0-9]+)_out$} [$net getName]]} {
+      assign_ndr -ndr clock_wide -net [$net getName]
+      incr wide_nets
+    }
+  }
+  puts "clock_wide on $wide_nets nets"
+}

@@ -88,10 +88,10 @@ foreach inst [$block getInsts] {
 }
 
 # Region at the band's centre, three halves as wide as high
-# Sized for 55% of its area in cells, because repair, the clock tree and taps add 7 to 10 points
-# later and the record read mux is dense in pins. The placer's own figure is 8 to 12% higher, since
-# it inflates pin-dense cells, so PLACE_DENSITY must stay above 0.62.
-set density 0.55
+# Sized by REGION_DENSITY, the share of its area in cells. Repair, the clock tree and taps add 7 to 10
+# points later, and the placer counts 8 to 12% more than the cells since it inflates pin-dense ones,
+# so PLACE_DENSITY must stay that much above it.
+set density $::env(REGION_DENSITY)
 set region_area [expr {$member_area / $density}]
 set height [expr {min(sqrt($region_area / 1.5), $band_top - $band_bottom - 100)}]
 set width [expr {$region_area / $height}]
