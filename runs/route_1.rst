@@ -2,7 +2,8 @@ Route 1: global routing of the clock-tree database of runs/cts_3.rst
 =====================================================================
 
 The first routing stage of the flow (commit 5692c37) ran on a copy of the CTS database of
-runs/cts_3.rst, with ``make gds`` and NUM_CORES 8. Global routing used the layer adjustments of
+runs/cts_3.rst, with ``make gds`` and NUM_CORES 8. That database holds the netlist of the RTL of
+commit 5af4a06, as runs/placement_2.rst says, not of the current RTL (runs/gatesim_1.rst). Global routing used the layer adjustments of
 that commit's flow/scripts/pre_global_route.tcl (0.45, 0.35, 0.1 and 0.1 on met1 to met4). A
 second global route outside the flow, on 4 threads with the same adjustments, ran beside it, and
 a third with the platform's 0.2 on every layer was stopped early to free its cores.

@@ -8,3 +8,4 @@ cts_2_x1,clock tree,,,,,,,,tree only without repair; own tree 2/4/12 under each 
 cts_2_y2,clock tree,,,,,,,,tree only without repair; own tree 3/4/12; best trial; 3.858 and 0.651 at ss (fails both); 1.573 and 0.316 at ff; flow scripts unchanged
 cts_3,clock tree,-2.405,,0.148,,,,,scripted eng_clk tree in the flow after repair and legalization; insertion 3.859 ns and skew 0.651 ns at ss; 1.572 and 0.315 at ff
 route_1,global route,,,,82911,,,,cts_3 database; overflow in the router's report after its fifth extra pass (10000+10000 gcells listed); stopped in the ninth; no detailed route
+gatesim_1,gate-level simulation,,,,,,,,sign-off gatesim on the synthesized netlist alone: 11/12 on the stale 5af4a06 netlist of cts_3 (test=sync fails); 12/12 from four starts on a new synthesis of e5b6fc3
