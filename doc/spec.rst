@@ -449,6 +449,17 @@ followers, and 8 slots come back. The segments that were dropped for want of a s
 their windows, so each got an ACK with BUSY set. BUSY keeps the sender's retry count at 0, and the
 sender resends them at the next timeout.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e5b6fc3, the last commit that changed rtl/ or design.json. The runs
+made since then have called for no RTL change. The one gate-level failure, test=sync on the netlist
+of runs/cts_3.rst, came from a netlist of the older RTL of commit 5af4a06 (runs/gatesim_1.rst).
+At the frozen RTL the testbench passes all 12 runs, with 96.9% of lines and 92.2% of branches
+covered against 90%, and the port trace matches the reference table RTL for 9,508 cycles. After
+the freeze an RTL change needs a reason from a report, a review or a failing test, and the base
+revision's layout is rebuilt by make from this RTL.
+
 ECO: exponential backoff
 ------------------------
 
@@ -470,8 +481,9 @@ those estimates in size and over them in delay. The added logic alone maps to 15
 ss_100C_1v60 with either script, 34 of them flops, against the limit of 250. It needs one flop more
 than planned, in the sweep, because the sweep's copy of a freshly written deadline only knows
 now + T. Unplaced and unrepaired, the select costs 3.71 ns from the retry count to the deadline
-flops, of which 1.83 ns is the two mux levels and the rest one unbuffered decode. This was made
-before RTL freeze, which has not been declared, so the count is repeated then.
+flops, of which 1.83 ns is the two mux levels and the rest one unbuffered decode. The patch was
+made and counted on the RTL of commit e5b6fc3, which is the frozen RTL, so the count of 159 cells
+stands for R11.
 
 The ECO is a script on the routed base database, and macros, pins and the clock tree stay frozen.
 The RTL change is a patch in eco/ that make applies to a copy. The ECO revision is proved

@@ -1,5 +1,7 @@
 include = ["signoff/swr_engine.limits.toml", "signoff/swr_engine.function.toml", "signoff/swr_engine.implementation.toml"]
 design = "design.json"
+# 70,000 placed cells and a 5.8 mm2 die: every tool gets three times its default time
+patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/swr_engine/base/1_2_yosys.v"

@@ -1,6 +1,11 @@
 # Before global routing
 source [file join [file dirname [info script]] tie_padding.tcl]
 
+# Repair at global routing works on the worst 5% of the violating endpoints
+# Thousands of setup misses are left after the tree, and the CTS stage's full pass over them took
+# 17 minutes on the cts_3 placement. Here only the worst paths of the loop are worth the time.
+set ::env(TNS_END_PERCENT) 5
+
 # Layer adjustments
 # Most of the overflow around the table was horizontal, so met1 keeps most of its tracks. met3 and
 # met4 give the long table nets room above the cell pins.
