@@ -78,7 +78,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 # Routing, fill cells and the GDS
-ROUTE_INPUTS = flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
+ROUTE_INPUTS = flow/config.mk flow/route.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
 	flow/scripts/tie_padding.tcl flow/scripts/supply_connect.tcl
 FINISH_INPUTS = flow/config.mk
 

@@ -76,15 +76,10 @@ export CTS_ARGS = -clk_nets fab_clk -sink_clustering_enable -repair_clock_nets -
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SWR_SCRIPTS)/post_cts.tcl
 
-# Routing
-# Layer adjustments are set in the hook, so the placer keeps the platform's 0.2 (runs/route_1.rst).
-# Antenna repair after global routing runs in the hook with a ratio margin, so the stock pass is off.
-export PRE_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/post_global_route.tcl
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_REPORT_METRICS = 1
-export CLOCK_WIDE_WIRES ?= 1
+# Routing settings live in route.mk, so that a change there reruns only the routing stages
+include $(SWR_ROOT)/flow/route.mk
 
 # Run
 export NUM_CORES ?= 8
 export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,15 @@
+# Routing stages of swr_engine
+# Layer adjustments are set in the hook, so the placer keeps the platform's 0.2 (runs/route_1.rst).
+# Antenna repair after global routing runs in the hook with a ratio margin, so the stock pass is off.
+export PRE_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export CLOCK_WIDE_WIRES ?= 1
+
+# Global routing does not converge on this netlist (runs/route_1.rst, route_2.rst), so it keeps its
+# overflow after ten extra passes and detailed routing stops after its third pass, leaving a dirty but
+# complete database that sign-off can classify. Antenna repair after detailed routing would route
+# the whole block again for each round, so only the repair after global routing runs.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
