@@ -4,12 +4,19 @@
 export PRE_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SWR_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export CLOCK_WIDE_WIRES ?= 1
+# Double-width upper clock levels stay off: with overflow left, global routing drops their rule two
+# nets at a time and starts its ten extra passes again for each pair (runs/route_2.rst).
+export CLOCK_WIDE_WIRES ?= 0
 
 # Global routing does not converge on this netlist (runs/route_1.rst, route_2.rst), so it keeps its
-# overflow after ten extra passes and detailed routing stops after its third pass, leaving a dirty but
+# overflow after ten extra passes and detailed routing stops after its first repair pass, leaving a dirty but
 # complete database that sign-off can classify. Antenna repair after detailed routing would route
 # the whole block again for each round, so only the repair after global routing runs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# No timing repair at global routing in this pass. Each repair round is followed by another global
+# route of the changed nets with its own extra passes over the overflow, and the tree's repair
+# already covered hold at both corners with a 0.15 ns margin.
+export SKIP_INCREMENTAL_REPAIR = 1

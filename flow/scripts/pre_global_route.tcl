@@ -6,6 +6,22 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # 17 minutes on the cts_3 placement. Here only the worst paths of the loop are worth the time.
 set ::env(TNS_END_PERCENT) 5
 
+# Overflow kept on every call
+# global_route resets -allow_congestion and its pass count on each call, and the stock script's
+# incremental calls after repair pass neither, so they ran 50 passes and stopped at GRT-0116.
+if {[info commands ::swr_stock_global_route] eq ""} {
+  rename ::global_route ::swr_stock_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    if {"-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations 10
+    }
+    ::swr_stock_global_route {*}$args
+  }
+}
+
 # Layer adjustments
 # Most of the overflow around the table was horizontal, so met1 keeps most of its tracks. met3 and
 # met4 give the long table nets room above the cell pins.
