@@ -9,3 +9,7 @@ cts_2_y2,clock tree,,,,,,,,tree only without repair; own tree 3/4/12; best trial
 cts_3,clock tree,-2.405,,0.148,,,,,scripted eng_clk tree in the flow after repair and legalization; insertion 3.859 ns and skew 0.651 ns at ss; 1.572 and 0.315 at ff
 route_1,global route,,,,82911,,,,cts_3 database; overflow in the router's report after its fifth extra pass (10000+10000 gcells listed); stopped in the ninth; no detailed route
 gatesim_1,gate-level simulation,,,,,,,,sign-off gatesim on the synthesized netlist alone: 11/12 on the stale 5af4a06 netlist of cts_3 (test=sync fails); 12/12 from four starts on a new synthesis of e5b6fc3
+placement_3,placement,-11.602,-21328.242,0.267,,,,,frozen RTL e5b6fc3; PLACE_DENSITY 0.45 and region 38%; ss ideal clocks; retry to deadline -5.044 ns (route_2)
+placement_3b,placement,,,,,,,,PLACE_DENSITY 0.40 and region 32%; stopped in detailed placement with DPL-0036 (route_2)
+cts_4,clock tree,-5.589,,0.150,,,,,placement_3 after repair and legalization; insertion 4.067 ns and skew 0.898 ns at ss with placement parasitics (route_2)
+route_2,global route,,,,75187,,,,placement_3 and cts_4; overflow after ten extra passes; antenna repair did not end (6467 diodes in its first round); no detailed route

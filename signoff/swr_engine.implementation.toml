@@ -28,15 +28,21 @@ from = ["u_ahb/request*", "u_ahb/ack*", "u_ahb/u_fab_reset_sync/u_sync/*", "u_en
 to = ["*sync_stage[0]*"]
 reason = "handshake request and acknowledge, each domain's reset state and the interrupt level, each through a two-stage swr_sync"
 
+# Synthesis names the held write flag and data after the slave's reg_* outputs that they drive.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb/held_addr*", "u_ahb/held_write*", "u_ahb/held_wdata*"]
+from = ["u_ahb/held_addr*", "u_ahb/reg_write*", "u_ahb/reg_wdata*"]
 reason = "held in fabric flops while the request is up, and read only after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb/read_word*"]
 reason = "held in engine flops while the acknowledge is up, and read only after the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes single word transfers only, so burst type, protection and the SEQ/NONSEQ bit do not change its response"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,7 +5,7 @@ import re
 import sys
 
 CHAINS = 9
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probec?_p)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|probec?_p)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
