@@ -353,6 +353,17 @@ runs/placement_1.rst shows the result.
      - ``u_reorder_bank[0]`` R0, ``u_reorder_bank[1]`` R0, the gap near the centre,
        ``u_rx_desc`` MY, ``u_rtx_bank[3]`` MY
 
+Placement and routing
+---------------------
+
+The table's loop is placed in an exclusive region at the band's centre, sized for 38% of its area
+in cells (REGION_DENSITY), with the rest of the logic at a placement density of 0.45. Signals route
+on met1 to met4, with global-routing adjustments of 0.35, 0.3, 0.1 and 0.1, and supplies on met4
+and met5. At these densities, and at the earlier 0.65 with the region at 55%, global routing
+overflows around the table by 75,000 to 100,000 tracks while the block as a whole uses half of its
+tracks (runs/route_1.rst, runs/route_2.rst). The table's read wiring therefore has to change before
+the block can be routed.
+
 Timing budgets
 --------------
 

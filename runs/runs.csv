@@ -13,3 +13,4 @@ placement_3,placement,-11.602,-21328.242,0.267,,,,,frozen RTL e5b6fc3; PLACE_DEN
 placement_3b,placement,,,,,,,,PLACE_DENSITY 0.40 and region 32%; stopped in detailed placement with DPL-0036 (route_2)
 cts_4,clock tree,-5.589,,0.150,,,,,placement_3 after repair and legalization; insertion 4.067 ns and skew 0.898 ns at ss with placement parasitics (route_2)
 route_2,global route,,,,75187,,,,placement_3 and cts_4; overflow after ten extra passes; antenna repair did not end (6467 diodes in its first round); no detailed route
+signoff_1,sign-off,,,,,,,,whole command on the route_2 clock-tree database without signal wires; gatesim equiv placement macros grid pass; rtl 850/8035 registers unmatched or differing; wire checks fail for want of wires
