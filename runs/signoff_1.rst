@@ -59,8 +59,12 @@ Results
      - error
      - extraction found no routed net, so no timing, power or drop figure
    * - drc
-     - see below
-     -
+     - pass
+     - no marker in 2,166 s on cells, grid and macros (the SRAMs as black boxes, density not
+       checked); signal wires were not there to check
+   * - goals
+     - pass
+     - the four throughput goals from the workload run
 
 .. code-block:: text
 
@@ -78,6 +82,11 @@ cause is that synthesis merged or renamed registers (the four ``read_issued`` fl
 retransmit banks, for example, have no partner), which breaks the register pairing that the check
 builds on. This was not traced further, and the settings that would keep the registers apart in
 synthesis were not tried.
+
+The run's verdict was SIGNOFF FAIL. Apart from the wire checks, every failure was a pending row
+that no longer failed (gatesim, equiv, placement, macros, grid, drc); those rows are gone from
+signoff/pending. Its figures: 65,431 synthesized cells, 73,750 placed cells, 636,223 um2 of cell
+area and 48.7% utilization over the 5.828 mm2 die.
 
 Own checks on the same database
 -------------------------------

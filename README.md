@@ -40,7 +40,7 @@ parasitics and rest on the SRAMs' typical-only Liberty (with its 10% derate).
 | engine clock insertion delay, ss | <= 3.5 ns | 4.067 ns (placement parasitics) | route_2 |
 | engine clock skew, ss | <= 0.6 ns | 0.898 ns (placement parasitics) | route_2 |
 | retry count to deadline slack, kept for the ECO | >= 1.0 ns | -5.044 ns (placed, ideal clock) | route_2 |
-| placed cells | about 37,000 | 70,060 | placement_2 |
+| placed cells | about 37,000 | 73,750 | signoff_1 |
 | channels | 24 to 40, nearest 37,000 cells | 24 | placement_1 (78,194 cells at 32) |
 | starting utilization, outline | 45%, 3:2 | 44.7%, 2955.50 x 1972.00 um die (5.828 mm2) | placement_2, floorplan check |
 | global routing, met1 to met4 | no overflow | 75,187 tracks of overflow | route_2 |
@@ -57,7 +57,7 @@ parasitics and rest on the SRAMs' typical-only Liberty (with its 10% derate).
 | protocol models | no error | three searches clean, each under a minute | make model |
 | backoff ECO patch, cells added | <= 250 | 159 (trial synthesis of the added logic alone, on the frozen RTL) | eco_patch_1 |
 | static IR drop at ss, power | <= 3% per rail | not computed (no wires to extract) | signoff_1 |
-| DRC, LVS, antennas, routing | clean | not routed; LVS shows one open a net, devices and shorts match | signoff_1 |
+| DRC, LVS, antennas, routing | clean | not routed; DRC clean on cells, grid and macros; LVS shows one open a net, devices and shorts match | signoff_1 |
 
 ## Layout of the repository
 
