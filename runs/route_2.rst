@@ -129,7 +129,7 @@ the router's maze routing of the nets that the diodes had changed, with the over
 (``GlobalRouter::repairAntennas`` calling ``updateDirtyRoutes`` and
 ``FastRouteCore::mazeRouteMSMD``). Each of up to five repair rounds routes its dirty nets through
 ten extra passes over the congested centre, so the stage had no end in the session's time. The
-stage was left running and did not finish before this record was written. Detailed routing was not
+stage was stopped after 1 h 44 min in antenna repair, with no new line in its log, so no 5_1_grt.odb exists. Detailed routing was not
 started: with 75,187 tracks of overflow left it would only have turned the overflow into shorts.
 
 .. figure:: route_2.png
