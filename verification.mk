@@ -45,7 +45,9 @@ signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(SIGNOFF_OWN)"; exit 1; fi
 
 # Step commands
-signoff-command: STEP = signoff run signoff/swr_engine.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+signoff-command: STEP = signoff run signoff/swr_engine.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff-xprop: STEP = tests/xprop/run.sh
 signoff-trace: STEP = tests/trace/run_trace.sh
 signoff-scan: STEP = OUT_DIR=$(SIGNOFF_OWN)/scan tests/scan/run_flush.sh $(FINAL_ODB)

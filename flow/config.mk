@@ -55,6 +55,7 @@ export REMOVE_ABC_BUFFERS = 1
 # At 0.65 with the table region filled to 55%, global routing overflowed by 82,911 after five of its
 # extra passes over the whole centre of the block (runs/route_1.rst). The die is three quarters
 # free, so both densities come down to spread the logic.
+export TABLE_REGION ?= 1
 export REGION_DENSITY ?= 0.38
 export PLACE_DENSITY ?= 0.45
 export PRE_IO_PLACEMENT_TCL = $(SWR_SCRIPTS)/pins.tcl

@@ -1,4 +1,9 @@
 # Channel table region
+# TABLE_REGION 0 leaves the table's cells to the placer like any other logic.
+if {!$::env(TABLE_REGION)} {
+  puts "region chan_table: none (TABLE_REGION 0)"
+  return
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
