@@ -31,7 +31,8 @@ module swr_ack_build
   logic [NUM_CHANNELS-1:0] any_pending;
   logic [NUM_CHANNELS-1:0] request_select;
   logic [NUM_CHANNELS-1:0] clear_select;
-  logic [5:0]              pointer;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) logic [5:0]              pointer;
   logic [5:0]              chosen;
   logic                    chosen_valid;
   logic                    build;

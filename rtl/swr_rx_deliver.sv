@@ -64,12 +64,14 @@ module swr_rx_deliver
     logic [31:0] data;
   } out_entry_t;
 
-  state_t                  state;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) state_t                  state;
   state_t                  state_next;
   logic [NUM_CHANNELS-1:0] msg_open;
   logic [NUM_CHANNELS-1:0] abort_pending;
   logic [NUM_CHANNELS-1:0] ready_channels;
-  logic [5:0]              pointer;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) logic [5:0]              pointer;
   logic [5:0]              chosen;
   logic                    chosen_valid;
   logic [5:0]              channel;

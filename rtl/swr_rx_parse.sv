@@ -46,7 +46,8 @@ module swr_rx_parse
     DISCARD
   } state_t;
 
-  state_t      state;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) state_t      state;
   state_t      state_next;
   logic [31:0] header;
   logic [31:0] header_next;

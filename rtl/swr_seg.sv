@@ -57,7 +57,8 @@ module swr_seg
     DISCARD
   } state_t;
 
-  state_t      state;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) state_t      state;
   state_t      state_next;
   logic        first;
   logic        first_next;

@@ -129,9 +129,11 @@ module swr_tx_sched
   logic [7:0] bundle_rest;
 
   // framer
-  state_t      state;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) state_t      state;
   state_t      state_next;
-  logic [1:0]  last_class;
+  // Encoding kept as written, so that the final netlist keeps these registers (doc/spec.rst, RTL freeze)
+  (* fsm_encoding = "none" *) logic [1:0]  last_class;
   logic [1:0]  last_class_next;
   logic [1:0]  class_order [3];
   logic        flight_resend;
