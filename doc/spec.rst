@@ -471,6 +471,15 @@ covered against 90%, and the port trace matches the reference table RTL for 9,50
 the freeze an RTL change needs a reason from a report, a review or a failing test, and the base
 revision's layout is rebuilt by make from this RTL.
 
+One change has been made since, with its reason from a report. In the sign-off run on the unrouted
+database (runs/signoff_1.rst) the rtl check found 767 of 8,035 registers without a partner, 756 of
+them in the framer (``u_tx_sched``), and listed ``u_tx_sched.state[4]`` to ``state[8]`` as only in
+the final netlist. Synthesis had recoded the framer's state register one-hot, and six more
+registers in the same way: the parser's, the segmenter's and delivery's states, the framer's
+``last_class`` and the ACK builder's and delivery's round-robin pointers. Each of the seven now
+carries ``(* fsm_encoding = "none" *)``, so synthesis keeps the encoding of the RTL (commit
+966c161). The attribute changes no behaviour, and eco/backoff.patch still applies.
+
 ECO: exponential backoff
 ------------------------
 
