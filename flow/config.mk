@@ -53,11 +53,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 # At 0.65 with the table region filled to 55%, global routing overflowed by 82,911 after five of its
-# extra passes over the whole centre of the block (runs/route_1.rst). The die is three quarters
-# free, so both densities come down to spread the logic.
-export TABLE_REGION ?= 1
+# extra passes over the whole centre of the block (runs/route_1.rst), and at 0.45 with the region at
+# 38% by 75,187 (runs/route_2.rst). The region held the routability-driven placer back: it asked
+# for a target density of 1.09 there and reverted its inflation (GPL-0053). Without the region and
+# at 0.40 the same netlist routed globally with 562 tracks of overflow and the tree's repair ended
+# at -2.05 ns instead of -5.52 (runs/route_3.rst). TABLE_REGION 1 restores the region, sized by
+# REGION_DENSITY.
+export TABLE_REGION ?= 0
 export REGION_DENSITY ?= 0.38
-export PLACE_DENSITY ?= 0.45
+export PLACE_DENSITY ?= 0.40
 export PRE_IO_PLACEMENT_TCL = $(SWR_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SWR_SCRIPTS)/post_global_place.tcl
 export POST_MACRO_PLACE_TCL = $(SWR_SCRIPTS)/regions.tcl
@@ -81,6 +85,7 @@ export POST_CTS_TCL = $(SWR_SCRIPTS)/post_cts.tcl
 include $(SWR_ROOT)/flow/route.mk
 
 # Run
-export NUM_CORES ?= 8
+# Seven threads for every stage, so that a run repeats exactly
+export NUM_CORES ?= 7
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1

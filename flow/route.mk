@@ -8,12 +8,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # nets at a time and starts its ten extra passes again for each pair (runs/route_2.rst).
 export CLOCK_WIDE_WIRES ?= 0
 
-# Global routing does not converge on this netlist (runs/route_1.rst, route_2.rst), so it keeps its
-# overflow after ten extra passes and detailed routing stops after its first repair pass, leaving a dirty but
-# complete database that sign-off can classify. Antenna repair after detailed routing would route
-# the whole block again for each round, so only the repair after global routing runs.
+# Global routing keeps what overflow is left after ten extra passes. On the region-free placement
+# that was 562 tracks (runs/route_3.rst), so detailed routing runs its full 64 iterations to clear
+# them. Antenna repair after detailed routing would route the block again for each round, so only
+# the repair after global routing runs, with its 30% margin.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # No timing repair at global routing in this pass. Each repair round is followed by another global
