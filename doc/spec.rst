@@ -117,8 +117,9 @@ record ahead of the grant, straight from the record flops, runs one update copy 
 picks the result by the one-hot grant. The deadline compare has moved into the sweep, which reads
 its next deadline a cycle ahead, and each group of 8 channels is written from its own copy of the
 new record. Assertions in the RTL guard the two facts this relies on: a waiting timer event is
-granted in its cycle, and back-to-back timer grants are for different channels. Placement keeps
-the record flops and the update logic in a region at the centre of the core.
+granted in its cycle, and back-to-back timer grants are for different channels. Placement once
+kept the record flops and the update logic in a region at the centre of the core; the region was
+dropped in runs/route_3.rst (see Placement and routing).
 
 The straightforward table (commit dbdf99b) is the reference. ``make trace``
 (tests/trace/run_trace.sh) runs the workload on both and compares the port traces cycle by cycle.
@@ -126,6 +127,11 @@ The scheduler fix that came later lies outside the table, so the script applies 
 as a patch (tests/trace/reference_fixes.patch). The traces match for 9,508 cycles, and the script
 fails at cycle 446 on the first table RTL (commit ce1f2d5), which came before the settled interface
 and the BUSY rule.
+
+On the routed layout (runs/signoff_2.rst) the worst setup path at ss, -2.919 ns, no longer ends in
+the table: it runs from the record flops into delivery's channel pick, whose two priority loops
+synthesize to a chain of 42 NAND gates, and the retry count's path to the deadline keeps +2.295 ns.
+The paragraph below describes the placements before runs/route_3.rst.
 
 The loop is not closed yet, and this is the main open item of the design. The second placement at
 24 channels reads WNS -6.763 ns and TNS -12,696 ns at ss with ideal clocks, before timing repair
@@ -356,13 +362,17 @@ runs/placement_1.rst shows the result.
 Placement and routing
 ---------------------
 
-The table's loop is placed in an exclusive region at the band's centre, sized for 38% of its area
-in cells (REGION_DENSITY), with the rest of the logic at a placement density of 0.45. Signals route
-on met1 to met4, with global-routing adjustments of 0.35, 0.3, 0.1 and 0.1, and supplies on met4
-and met5. At these densities, and at the earlier 0.65 with the region at 55%, global routing
-overflows around the table by 75,000 to 100,000 tracks while the block as a whole uses half of its
-tracks (runs/route_1.rst, runs/route_2.rst). The table's read wiring therefore has to change before
-the block can be routed.
+The table's cells are placed like the rest of the logic, at a placement density of 0.40. Signals
+route on met1 to met4, with global-routing adjustments of 0.35, 0.3, 0.1 and 0.1, and supplies on
+met4 and met5. Until runs/route_3.rst the table's loop sat in an exclusive region at the band's
+centre, sized for 38% (earlier 55%) of its area in cells. There global routing overflowed by 75,000
+to 100,000 tracks while the block as a whole used half of its tracks (runs/route_1.rst,
+runs/route_2.rst), and we read that as the table's read wiring. The placer's log showed otherwise:
+its routability passes asked for a target density of 1.09 inside the region and reverted
+(GPL-0053). Without the region (``TABLE_REGION 0``) the same netlist routed globally with 562
+tracks of overflow, detailed routing ended with no violation after eight iterations, and the slack
+after the tree's repair rose from -5.52 to -2.05 ns (runs/route_3.rst). The table therefore keeps
+its structure. ``TABLE_REGION 1`` restores the region for comparison.
 
 Timing budgets
 --------------

@@ -14,3 +14,8 @@ placement_3b,placement,,,,,,,,PLACE_DENSITY 0.40 and region 32%; stopped in deta
 cts_4,clock tree,-5.589,,0.150,,,,,placement_3 after repair and legalization; insertion 4.067 ns and skew 0.898 ns at ss with placement parasitics (route_2)
 route_2,global route,,,,75187,,,,placement_3 and cts_4; overflow after ten extra passes; antenna repair did not end (6467 diodes in its first round); no detailed route
 signoff_1,sign-off,,,,,,,,whole command on the route_2 clock-tree database without signal wires; gatesim equiv placement macros grid pass; rtl 850/8035 registers unmatched or differing; wire checks fail for want of wires
+placement_4,placement,,,,,,,,commit 698c6f3 (state-encoding attribute); no table region; PLACE_DENSITY 0.40; placer's weighted routing congestion 1.1437 against 1.3558 with the region (route_3)
+cts_5,clock tree,-2.047,,0.136,,,,,placement_4 after repair and legalization; the region placement of the same netlist gave -5.521; insertion 4.548 ns and skew 1.426 ns at ss with placement parasitics (route_3)
+cts_4b,clock tree,-5.521,,0.151,,,,,the same netlist with the region at 38% and density 0.45; stopped in global routing (route_3)
+route_3,detailed route,,,,562,0,667609,82748,placement_4 and cts_5; global overflow 562 after ten extra passes; detailed routing clean after 8 iterations (52 min); 261 antenna nets; same 5_route.odb from a clean clone of 8bb4e41
+signoff_2,sign-off,-2.919,-1811,0.074,,0,667609,82748,whole command on the routed GDS with --record; antenna slack clocks electrical open; 11 checks failed only on stale pending rows; own clock check 4.742 ns and 1.610 ns at ss; scan floorplan xprop trace pass

@@ -9,55 +9,57 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![clock-tree database of swr_engine, run route_2](runs/route_2.png)
+![routed GDS of swr_engine, run route_3](runs/route_3.png)
 
-The picture is the clock-tree database of the current flow (runs/route_2.rst): SRAMs grey, the
-channel table's region framed and its members blue, slot rings green, other logic yellow.
+The picture is the routed GDS of runs/route_3.rst, drawn by flow/scripts/gds_picture.py: met2
+red, met3 green, over the cells' outlines.
 
-**Status: not signed off, not routed.** The RTL is frozen at commit e5b6fc3 (doc/spec.rst, RTL
-freeze), and the flow now runs to the GDS. But global routing overflows by 75,187 tracks around
-the channel table on met1 to met4, on the dense placement and on a spread one alike, so detailed
-routing was not run (runs/route_1.rst, route_2.rst). The table's wiring needs an architecture
-change. The channel-update loop misses the 82 MHz clock by 5.6 ns at the slow corner on the
-spread placement (2.4 ns on the earlier dense one), and the clock tree misses its insertion-delay
-and skew limits at the slow corner. The sign-off command was run in full once, on the clock-tree
-database streamed to a GDS without signal wires, to find the classes of violation that do not
-depend on routing (runs/signoff_1.rst). The base revision is not released, and the backoff ECO
-exists only as an RTL patch with a trial synthesis (eco/). Every miss stands in signoff/pending
-with its figure.
+**Status: routed and through the whole sign-off once, not signed off.** The RTL is frozen at
+commit e5b6fc3, with one change since that keeps seven state registers' encoding through synthesis
+(commit 966c161, doc/spec.rst, RTL freeze). `make signoff` ran from a clean clone to the GDS and
+through the sign-off command and the own checks (runs/route_3.rst, runs/signoff_2.rst). The block
+routes clean on met1 to met4 now that the channel table is no longer held in a placement region,
+and DRC, LVS, routing, power, IR drop, equivalence, the RTL match, gate-level runs, crossings and
+structure pass. Four classes of the command stay open, each in signoff/pending with its figure:
+setup slack (-2.919 ns at ss in delivery's channel pick), the clock tree (port skew and clock
+slew behind one SRAM capture gate; the own check reads 4.742 ns of insertion and 1.610 ns of skew
+at ss), antennas (261 nets, no repair after detailed routing yet) and electrical limits (slew and
+capacitance, no repair after the tree). The base revision is not released, and the backoff ECO
+exists only as an RTL patch with a trial synthesis (eco/).
 
-Unless a row says otherwise, the flow figures below come from the frozen RTL placed, given a
-clock tree and globally routed by the flow of commit 92674b7 (runs/route_2.rst). The function
-figures come from commit e5b6fc3. Flow timing figures are the flow's estimates with placement
-parasitics and rest on the SRAMs' typical-only Liberty (with its 10% derate).
+Unless a row says otherwise, the figures below come from the routed layout of runs/route_3.rst
+and the sign-off run of runs/signoff_2.rst, built from commit 8bb4e41's flow settings (the same
+routed database from either clone). The function figures come from the same run's bench,
+coverage and mutant checks.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -5.589 ns after the tree and repair (flow estimate; -2.405 on the dense placement of the older RTL, cts_3) | route_2 |
-| hold | >= 0 | +0.150 ns (flow estimate) | route_2 |
-| engine clock insertion delay, ss | <= 3.5 ns | 4.067 ns (placement parasitics) | route_2 |
-| engine clock skew, ss | <= 0.6 ns | 0.898 ns (placement parasitics) | route_2 |
-| retry count to deadline slack, kept for the ECO | >= 1.0 ns | -5.044 ns (placed, ideal clock) | route_2 |
-| placed cells | about 37,000 | 73,750 | signoff_1 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -2.919 ns in func (4,001 of 17,647 endpoints); +3.150 at tt, +4.300 at ff; shift meets | signoff_2 |
+| hold, every corner and mode | >= 0 | +0.074 ns (ff) | signoff_2 |
+| engine clock insertion delay, ss | <= 3.5 ns | 4.742 ns (own check, extracted); 1.701 ns at ff | signoff_2 |
+| engine clock skew, ss | <= 0.6 ns | 1.610 ns (own check); 0.596 ns at ff; sign-off port skew 0.683 ns against 0.5 | signoff_2 |
+| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.295 ns (ss, extracted) | signoff_2 |
+| placed cells | about 37,000 | 82,748, with 8,087 antenna diodes | signoff_2 |
 | channels | 24 to 40, nearest 37,000 cells | 24 | placement_1 (78,194 cells at 32) |
-| starting utilization, outline | 45%, 3:2 | 44.7%, 2955.50 x 1972.00 um die (5.828 mm2) | placement_2, floorplan check |
-| global routing, met1 to met4 | no overflow | 75,187 tracks of overflow | route_2 |
-| table events per cycle | 100% | 100% | function_1, +test=workload |
-| transmit payload rate | 100% | 100% | function_1, +test=workload |
-| receive payload rate | 100% | 100% | function_1, +test=workload |
-| sweep round | <= 2 x channels (48 cycles) | 24 cycles | function_1, +test=workload |
-| bench, coverage, mutants | pass | 12/12 runs, lines 96.9%, branches 92.2%, mutants 28/30 and 18/20 | function_1, CI |
-| gate-level runs, equivalence | pass | pass on the synthesized and the unrouted final netlist | signoff_1 |
-| RTL against final netlist (sign-off rtl) | match | 850 of 8,035 registers unpaired or differing | signoff_1 |
-| crossings, structure, placement, macros, grid | pass | pass (crossings and structure after fixes to the configuration) | signoff_1 |
-| scan flush, all chains | pass | pass on the unrouted final database | signoff_1 |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match | make trace |
+| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | route_3, floorplan check |
+| global routing, met1 to met4 | no overflow | 562 tracks left after ten extra passes (75,187 with the table region) | route_3 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_3, signoff_2 |
+| antennas | none | 261 nets over the ratio | signoff_2 |
+| slew and capacitance limits | none over | 1,525 pins over slew and 38 over capacitance at ss | signoff_2 |
+| power on the workload, static IR drop at ss | <= 3% per rail | 101.3 mW (73.6 mW in SRAMs), 0.06% drop | signoff_2 |
+| table events per cycle | 100% | 100% | signoff_2, +test=workload |
+| transmit payload rate | 100% | 100% | signoff_2, +test=workload |
+| receive payload rate | 100% | 100% | signoff_2, +test=workload |
+| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_2, +test=workload |
+| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.2%, mutants 93.3% and 90.0% | signoff_2, CI |
+| gate-level runs, equivalence, RTL match | pass | pass on the synthesized and the routed netlist | signoff_2 |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_2 |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_2 |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match | signoff_2 (make trace) |
 | protocol models | no error | three searches clean, each under a minute | make model |
 | backoff ECO patch, cells added | <= 250 | 159 (trial synthesis of the added logic alone, on the frozen RTL) | eco_patch_1 |
-| static IR drop at ss, power | <= 3% per rail | not computed (no wires to extract) | signoff_1 |
-| DRC, LVS, antennas, routing | clean | not routed; DRC clean on cells, grid and macros; LVS shows one open a net, devices and shorts match | signoff_1 |
 
 ## Layout of the repository
 
@@ -88,6 +90,7 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make cts-check` | the own insertion-delay and skew check on the clock-tree database, at each corner and mode |
 | `make signoff` | everything from a clean checkout to the GDS, then the sign-off command and the own checks on the final layout (below) |
 | `make trace` | the workload's port trace against the reference table RTL |
+| `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
 | `make xprop` | four-state simulation in Icarus |
 | `make model` | the Murphi models |
 
@@ -97,18 +100,27 @@ the port trace, the scan flush through every chain of the final database, the in
 and skew check at both corners in both modes on the parasitics that the sign-off command
 extracted, and the floorplan check (3:2 die, 45% starting utilization, macros, pins and scan
 chains). Every step runs even when an earlier one fails, the logs are kept in build/signoff/own/,
-and the target fails if any step failed. It takes several hours.
+and the target fails if any step failed. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. From a
+clean checkout on seven cores it takes about three hours (runs/signoff_2.rst).
 
 ## Open work
 
-The channel table is the main open item. Its wiring, 24 records of 89 bits each read by a mux for
-every event source and by the sweep, overflows global routing on met1 to met4 at the centre of the
-block whatever the placement density (runs/route_1.rst, route_2.rst), and its update loop misses
-the clock by 2.4 to 5.6 ns depending on how tightly it is placed. Both call for a change to the
-table's structure, which needs a design review first. After that come detailed routing, antenna
-repair, the full sign-off on a routed GDS, the register pairing of the rtl check (runs/signoff_1.rst),
-the clock tree's slow-corner limits, and the backoff ECO.
+The open items are in signoff/pending, with the run that measured each:
 
-`make signoff` has not yet been run from a clean checkout in one piece. In this revision its stages
-ran by make in copies of the tree: synthesis in one, placement, the clock tree and global routing
-in another, and the final stages of runs/signoff_1.rst by hand.
+- Setup at ss misses by 2.9 ns. The worst paths run from the record flops into delivery's channel
+  pick, whose two priority loops synthesize to a chain of 42 NAND gates without ABC
+  (runs/signoff_2.rst). A tree-shaped pick is the next RTL change; no timing repair runs after
+  the tree yet.
+- The engine clock tree misses its insertion delay and skew at ss, and sign-off's port skew and
+  clock slew, behind the SRAM capture gates whose leaf buffers stand far from the gate
+  (runs/route_3.rst).
+- Antenna repair after detailed routing, and slew and capacitance repair on the routed database.
+- The backoff ECO (eco/) and the release.
+
+The table's architecture stays as it is: the overflow that called for a change came from the
+placement region (runs/route_3.rst).
+
+`make signoff` ran in one piece in a clean clone of commit 698c6f3 with the settings that commit
+8bb4e41 made the defaults (runs/signoff_2.rst). A second clean clone of 8bb4e41, with no
+arguments, gave the same routed database; its sign-off steps are recorded at the end of
+runs/signoff_2.rst.
