@@ -31,18 +31,7 @@ SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) floorplan
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		log=$(SIGNOFF_OWN)/$$step.log; \
-		status=none; seconds=0; \
-		if [ -s $(SIGNOFF_OWN)/$$step.status ]; then read status seconds < $(SIGNOFF_OWN)/$$step.status; fi; \
-		if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-		detail=$$(grep -E '^(SIGNOFF [A-Z]+ |SCAN (PASS|FAIL)|XPROP (PASS|FAIL)|trace: )' $$log 2>/dev/null | tail -n 1); \
-		[ -n "$$detail" ] || detail=$$(grep -m 1 '^FAIL' $$log 2>/dev/null); \
-		[ -n "$$detail" ] || detail=$$(grep -v '^[[:space:]]*$$' $$log 2>/dev/null | tail -n 1); \
-		printf '%s %-17s exit %-4s %6s s  %s\n' $$verdict $$step $$status $$seconds "$$(echo "$$detail" | cut -c 1-140)"; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(SIGNOFF_OWN)"; exit 1; fi
+	@tests/signoff/summary.sh $(SIGNOFF_OWN) $(SIGNOFF_STEPS)
 
 # Step commands
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures

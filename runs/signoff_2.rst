@@ -191,3 +191,43 @@ four of runs/function_1.rst (29, 30, 95, 98).
 
 Clean checkout
 --------------
+
+The second clean clone (commit 8bb4e41, checked out at ec7ffb9 for its sign-off steps, with no
+make arguments) ran ``make signoff SIGNOFF_CORES=7`` from 21:33 to 00:40, 3 h 7 min on seven
+cores, with the renewed pending list. Its routed database equals this run's (above), and the
+command's verdict was:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, equiv, crossings, coverage, grid, gatesim, power,
+         macros, placement, parasitics, corners, routing, ir, exceptions, constrained, sdc,
+         mutants, rtl, lvs, drc, goals
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN swr_engine (not signed off): 26 passed; open: antenna, slack, clocks, electrical;
+         not applicable: frozen, rebuilt, levels, faults
+
+Every figure lies within 2% of runs/signoff.csv, and the four open checks are the four pending
+rows. The own checks gave the same lines as above, clock-slow-func and clock-slow-shift failing at
+4.742 ns.
+
+The sign-off command exits 0 on SIGNOFF OPEN, and the make target's summary then printed the
+command step as PASS, although the block is not signed off. tests/signoff/summary.sh now prints
+the summary and passes that step only on the verdict SIGNOFF PASS. Run on the clean clone's logs,
+it fails as it should:
+
+.. code-block:: text
+
+   FAIL command           exit 0      3686 s  SIGNOFF OPEN swr_engine (not signed off): 26 passed; open: antenna, slack, clocks, electrical; ...
+   PASS xprop             exit 0         1 s  XPROP PASS
+   PASS trace             exit 0        91 s  trace: 9508 cycles match the reference table RTL (dbdf99bb4ccabc68a13621e9032e07d8eab7b7bc)
+   PASS scan              exit 0       116 s  SCAN PASS
+   FAIL clock-slow-func   exit 1        76 s  FAIL eng_clk slow func: insertion delay 4.742 ns at u_reorder_bank[1].u_sram/rd_data[7]$_DFF_P_/CLK, limit 3.50
+   FAIL clock-slow-shift  exit 1        74 s  FAIL eng_clk slow shift: insertion delay 4.742 ns at u_reorder_bank[1].u_sram/rd_data[7]$_DFF_P_/CLK, limit 3.50
+   PASS clock-fast-func   exit 0        67 s  PASS eng_clk fast func: skew 0.596 ns, from u_rx_desc/rd_data[2]$_DFF_P_/CLK at 1.104, limit 0.60
+   PASS clock-fast-shift  exit 0        68 s  PASS eng_clk fast shift: skew 0.596 ns, from u_rx_desc/rd_data[2]$_DFF_P_/CLK at 1.104, limit 0.60
+   PASS floorplan         exit 0        21 s  61 passed, 0 failed
+   signoff: 3 of 9 steps failed, logs in .../build/signoff/own
+
+On hand-made logs with every step at exit 0 and SIGNOFF PASS it passes, and with one status file
+missing it counts that step as failed.
+

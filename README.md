@@ -71,7 +71,7 @@ coverage and mutant checks.
 | flow/ | ORFS configuration and the project's hook scripts |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and the review table |
-| tests/ | the project's own checks (floorplan, trace, four-state simulation, clock tree) |
+| tests/ | the project's own checks (floorplan, trace, four-state simulation, clock tree, scan flush, the sign-off summary) |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -100,7 +100,8 @@ the port trace, the scan flush through every chain of the final database, the in
 and skew check at both corners in both modes on the parasitics that the sign-off command
 extracted, and the floorplan check (3:2 die, 45% starting utilization, macros, pins and scan
 chains). Every step runs even when an earlier one fails, the logs are kept in build/signoff/own/,
-and the target fails if any step failed. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. From a
+and tests/signoff/summary.sh prints one line a step and fails the target if any step failed. The
+sign-off command's step passes only on the verdict SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. From a
 clean checkout on seven cores it takes about three hours (runs/signoff_2.rst).
 
 ## Open work
@@ -120,7 +121,8 @@ The open items are in signoff/pending, with the run that measured each:
 The table's architecture stays as it is: the overflow that called for a change came from the
 placement region (runs/route_3.rst).
 
-`make signoff` ran in one piece in a clean clone of commit 698c6f3 with the settings that commit
-8bb4e41 made the defaults (runs/signoff_2.rst). A second clean clone of 8bb4e41, with no
-arguments, gave the same routed database; its sign-off steps are recorded at the end of
-runs/signoff_2.rst.
+`make signoff` ran in one piece in two clean clones: one of commit 698c6f3 with the settings that
+commit 8bb4e41 made the defaults, and one of 8bb4e41 with no arguments (checked out at ec7ffb9, the
+renewed pending list, before its sign-off steps). Both gave the same routed database. The second
+ended with SIGNOFF OPEN, 26 checks passed and the four pending classes open, with every figure
+within 2% of runs/signoff.csv (runs/signoff_2.rst).
