@@ -34,9 +34,9 @@ Verdict of the command
 The eleven failures are rows of signoff/pending written for the unrouted database of
 runs/signoff_1.rst, whose checks now pass on their own. Routing, LVS, power, IR drop, corners,
 parasitics, SDC, constraints and exceptions pass on the routed layout, and the rtl check passes
-since the state-encoding attribute of commit 966c161. The record check passes under --record by
-writing runs/signoff.csv. Commit ec7ffb9 removed those rows and kept the four open checks with
-this run's figures. Four classes of violation remain.
+since the state-encoding attribute of commit 966c161. Under --record the record check wrote its 21
+figures to runs/signoff.csv without comparing them. Commit ec7ffb9 removed those rows and kept
+the four open checks with this run's figures. Four classes of violation remain.
 
 Antenna
 -------
