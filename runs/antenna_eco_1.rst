@@ -41,11 +41,36 @@ The same script with ``repair_antennas -jumper_only``:
 
 On the routed database the command changed nothing and reported no insertion, so the loop ended.
 
+Repair inside the routing stage
+-------------------------------
+
+The routing stage was then run again on the same 5_1_grt.odb with the flow's own repair after
+detailed routing switched on (``make -f $FLOW_HOME/Makefile ... do-5_2_route
+SKIP_ANTENNA_REPAIR_POST_DRT=0 MAX_REPAIR_ANTENNAS_ITER_DRT=2``, seven cores). Detailed routing
+repeated runs/route_3.rst to 0 violations; the repair then works in the router's own session:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO GRT-0015] Inserted 656 diodes.
+       Completing 30% with 3363 violations.
+   [INFO DRT-0195] Start 4th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0195] Start 5th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 33 net violations.
+   [INFO ANT-0001] Found 47 pin violations.
+   [INFO GRT-0015] Inserted 164 diodes.
+
+One round took 261 nets to 33 in about 22 minutes, with routing clean again and no DRT-1231. The
+second round was still routing when this record was written, so its result, the final count and
+the effect on slew and timing are not known, and no GDS or sign-off run was made from it.
+
 Result
 ------
 
-Neither trial repaired an antenna, and no database was written. The 261 nets stay in
-signoff/pending. Next: repair after detailed routing inside the routing stage itself
-(``SKIP_ANTENNA_REPAIR_POST_DRT = 0`` with ``MAX_REPAIR_ANTENNAS_ITER_DRT``), where the router
-keeps its pin access from the full route, or destroy the failing net's wires by name from the log
-and route again.
+Repair on a database read back from disk stopped in detailed routing, and jumpers did nothing.
+Repair inside the routing stage works: it is the change to make in flow/route.mk, at the cost of
+about 22 minutes a round. The 261 nets of the released layout stay in signoff/pending until a run
+with that setting has been through sign-off.
