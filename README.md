@@ -115,7 +115,9 @@ The open items are in signoff/pending, with the run that measured each:
 - The engine clock tree misses its insertion delay and skew at ss, and sign-off's port skew and
   clock slew, behind the SRAM capture gates whose leaf buffers stand far from the gate
   (runs/route_3.rst).
-- Antenna repair after detailed routing, and slew and capacitance repair on the routed database.
+- Antenna repair after detailed routing: the flow's own repair in the routing stage took 261 nets
+  to 33 in one round in a trial (runs/antenna_eco_1.rst), not yet through sign-off. Slew and
+  capacitance repair on the routed database.
 - The backoff ECO (eco/) and the release.
 
 The table's architecture stays as it is: the overflow that called for a change came from the
