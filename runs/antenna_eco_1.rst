@@ -64,13 +64,21 @@ repeated runs/route_3.rst to 0 violations; the repair then works in the router's
    [INFO GRT-0015] Inserted 164 diodes.
 
 One round took 261 nets to 33 in about 22 minutes, with routing clean again and no DRT-1231. The
-second round was still routing when this record was written, so its result, the final count and
-the effect on slew and timing are not known, and no GDS or sign-off run was made from it.
+second round (164 diodes) ended with 6 nets over the ratio, as the stage's own final check shows:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 6 net violations.
+   [INFO ANT-0001] Found 6 pin violations.
+   Elapsed time: 1:42:39[h:]min:sec. CPU time: user 38974.45 sys 25.69 (633%). Peak memory: 6269700KB.
+
+The whole stage took 1 h 43 min against 52 min without repair. The effect of the 820 new diodes on
+slew and timing is not known: no GDS or sign-off run was made from this database.
 
 Result
 ------
 
 Repair on a database read back from disk stopped in detailed routing, and jumpers did nothing.
-Repair inside the routing stage works: it is the change to make in flow/route.mk, at the cost of
-about 22 minutes a round. The 261 nets of the released layout stay in signoff/pending until a run
+Repair inside the routing stage works, down to 6 nets after two rounds: it is the change to make
+in flow/route.mk, at the cost of about 25 minutes a round. The 261 nets of the released layout stay in signoff/pending until a run
 with that setting has been through sign-off.

@@ -19,5 +19,5 @@ cts_5,clock tree,-2.047,,0.136,,,,,placement_4 after repair and legalization; th
 cts_4b,clock tree,-5.521,,0.151,,,,,the same netlist with the region at 38% and density 0.45; stopped in global routing (route_3)
 route_3,detailed route,,,,562,0,667609,82748,placement_4 and cts_5; global overflow 562 after ten extra passes; detailed routing clean after 8 iterations (52 min); 261 antenna nets; same 5_route.odb from a clean clone of 8bb4e41
 signoff_2,sign-off,-2.919,-1811,0.074,,0,667609,82748,whole command on the routed GDS with --record; antenna slack clocks electrical open; 11 checks failed only on stale pending rows; own clock check 4.742 ns and 1.610 ns at ss; scan floorplan xprop trace pass
-antenna_eco_1,antenna repair,,,,,,,,flow/scripts/antenna_eco.tcl on route_3's 5_2_route.odb: 656 diodes then DRT-1231 in detailed routing; -jumper_only inserted nothing; no database written; in-stage repair (SKIP_ANTENNA_REPAIR_POST_DRT 0): 261 to 33 nets in one round, routing clean; second round not finished when recorded
+antenna_eco_1,antenna repair,,,,,,,,flow/scripts/antenna_eco.tcl on route_3's 5_2_route.odb: 656 diodes then DRT-1231 in detailed routing; -jumper_only inserted nothing; no database written; in-stage repair (SKIP_ANTENNA_REPAIR_POST_DRT 0): 261 to 33 nets in one round, routing clean; 6 nets after the second round; stage 1 h 43 min; not through sign-off
 signoff_2_clean,sign-off,-2.919,,0.074,,0,,82748,clean clone of 8bb4e41 (ec7ffb9 for the sign-off steps), no make arguments: same 5_route.odb; SIGNOFF OPEN, 26 passed, record 23/23; 3 h 7 min on seven cores

@@ -116,7 +116,7 @@ The open items are in signoff/pending, with the run that measured each:
   clock slew, behind the SRAM capture gates whose leaf buffers stand far from the gate
   (runs/route_3.rst).
 - Antenna repair after detailed routing: the flow's own repair in the routing stage took 261 nets
-  to 33 in one round in a trial (runs/antenna_eco_1.rst), not yet through sign-off. Slew and
+  to 33 in one round and to 6 in two in a trial (runs/antenna_eco_1.rst), not yet through sign-off. Slew and
   capacitance repair on the routed database.
 - The backoff ECO (eco/) and the release.
 
