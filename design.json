@@ -1,7 +1,7 @@
 {
   "top": "swr_engine",
   "files": ["rtl/swr_pkg.sv", "rtl/swr_crc16.sv", "rtl/swr_sync.sv", "rtl/swr_reset_sync.sv",
-            "rtl/swr_clock_gate.sv", "rtl/swr_skid.sv", "rtl/swr_slot_pool.sv", "rtl/swr_sram_512x32.sv",
+            "rtl/swr_clock_gate.sv", "rtl/swr_skid.sv", "rtl/swr_rr_pick.sv", "rtl/swr_slot_pool.sv", "rtl/swr_sram_512x32.sv",
             "rtl/swr_sram_256x32.sv", "rtl/swr_ahb_slave.sv", "rtl/swr_regs.sv", "rtl/swr_chan_arb.sv",
             "rtl/swr_chan_update.sv", "rtl/swr_chan_store.sv", "rtl/swr_chan_table.sv", "rtl/swr_sweep.sv",
             "rtl/swr_seg.sv", "rtl/swr_tx_sched.sv", "rtl/swr_rx_parse.sv", "rtl/swr_rx_deliver.sv",

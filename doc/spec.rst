@@ -490,6 +490,18 @@ registers in the same way: the parser's, the segmenter's and delivery's states, 
 carries ``(* fsm_encoding = "none" *)``, so synthesis keeps the encoding of the RTL (commit
 966c161). The attribute changes no behaviour, and eco/backoff.patch still applies.
 
+A second change has its reason from the sign-off run on the routed layout (runs/signoff_2.rst):
+the worst setup path at ss, -2.919 ns, ran from a record flop through delivery's round-robin pick
+into its slot register, a chain of 42 gates that synthesis built from the two priority loops
+over the channels and the indexed reads that used the loop's result. The ACK builder has the same
+pick, and 100 of its endpoints failed too. Both now pick through rtl/swr_rr_pick.sv, which forms a
+one-hot grant from prefix ORs in log2(N) levels and an index from the grant's bits, and read the
+chosen channel's slot, record and pending bits as an AND-OR over the grant. The pick is the same
+in every cycle: the port trace still matches the reference table RTL for 9,508 cycles, the
+testbench passes, coverage is 96.9% of lines and 92.1% of branches, and the mutant runs catch
+28 of 30 and 18 of 20, with the same four survivors as before under new numbers (30, 31, 94 and
+97; runs/function_1.rst). eco/backoff.patch still applies.
+
 ECO: exponential backoff
 ------------------------
 

@@ -35,6 +35,11 @@ module swr_ack_build
   (* fsm_encoding = "none" *) logic [5:0]              pointer;
   logic [5:0]              chosen;
   logic                    chosen_valid;
+  logic [NUM_CHANNELS-1:0] chosen_grant;
+  logic                    chosen_busy;
+  logic                    chosen_sync_ack;
+  logic                    chosen_sync_req;
+  logic                    chosen_sync;
   logic                    build;
   window_t                 record;
   logic [7:0]              channel_byte;
@@ -50,25 +55,29 @@ module swr_ack_build
   window_t                 held_record;
 
   // next channel after the pointer
+  assign any_pending = ack_pending | sync_pending | sync_ack_pending | sync_req_pending;
+
+  swr_rr_pick #(.N(NUM_CHANNELS)) u_pick (
+    .request(any_pending),
+    .pointer(pointer),
+    .grant  (chosen_grant),
+    .index  (chosen),
+    .valid  (chosen_valid)
+  );
+
+  // The chosen channel's record and pending bits, as an AND-OR over the one-hot grant
   always_comb begin
-    any_pending = ack_pending | sync_pending | sync_ack_pending | sync_req_pending;
-    chosen = '0;
-    chosen_valid = 1'b0;
-    for (int c = NUM_CHANNELS - 1; c >= 0; c--) begin
-      if (any_pending[c]) begin
-        chosen = 6'(c);
-        chosen_valid = 1'b1;
-      end
+    record = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      record = record | (windows[c] & {$bits(window_t){chosen_grant[c]}});
     end
-    for (int c = NUM_CHANNELS - 1; c >= 0; c--) begin
-      if (any_pending[c] && 6'(c) > pointer) begin
-        chosen = 6'(c);
-      end
-    end
+    chosen_busy = |(busy_pending & chosen_grant);
+    chosen_sync_ack = |(sync_ack_pending & chosen_grant);
+    chosen_sync_req = |(sync_req_pending & chosen_grant);
+    chosen_sync = |(sync_pending & chosen_grant);
   end
 
   assign build = chosen_valid & ~control_valid;
-  assign record = windows[chosen];
   assign channel_byte = {2'b00, chosen};
 
   // segment of the chosen channel
@@ -79,20 +88,20 @@ module swr_ack_build
     clear_sync_req = 1'b0;
     emit = 1'b1;
     header = {channel_byte, SEG_ACK, record.expected, 8'd4};
-    payload = {23'h000000, busy_pending[chosen], record.parked};
+    payload = {23'h000000, chosen_busy, record.parked};
     has_payload = 1'b1;
-    if (sync_ack_pending[chosen]) begin
+    if (chosen_sync_ack) begin
       clear_sync_ack = 1'b1;
       emit = record.rx_synced;
       header = {channel_byte, SEG_SYNC_ACK, record.sync_seq, 8'd4};
       payload = {24'h000000, record.sync_id};
-    end else if (sync_req_pending[chosen]) begin
+    end else if (chosen_sync_req) begin
       clear_sync_req = 1'b1;
       emit = ~record.rx_synced;
       header = {channel_byte, SEG_SYNC_REQ, 8'd0, 8'd0};
       payload = '0;
       has_payload = 1'b0;
-    end else if (sync_pending[chosen]) begin
+    end else if (chosen_sync) begin
       clear_sync = 1'b1;
       emit = record.tx_state == TX_SYNCING;
       header = {channel_byte, SEG_SYNC, record.oldest, 8'd4};
@@ -112,7 +121,7 @@ module swr_ack_build
       adopt_select[result.channel] = result.adopt;
     end
     if (build) begin
-      clear_select[chosen] = 1'b1;
+      clear_select = chosen_grant;
     end
   end
 

@@ -74,6 +74,10 @@ module swr_rx_deliver
   (* fsm_encoding = "none" *) logic [5:0]              pointer;
   logic [5:0]              chosen;
   logic                    chosen_valid;
+  logic [NUM_CHANNELS-1:0] chosen_grant;
+  logic [4:0]              candidate_slot [NUM_CHANNELS];
+  logic [4:0]              chosen_slot;
+  logic                    chosen_abort;
   logic [5:0]              channel;
   logic [4:0]              slot;
   logic [7:0]              seg_type;
@@ -106,20 +110,25 @@ module swr_rx_deliver
       window_t record;
       record = windows[c];
       ready_channels[c] = abort_pending[c] | (undelivered[c] != record.expected);
+      candidate_slot[c] = rx_rings[c][undelivered[c][2:0]];
     end
-    chosen = '0;
-    chosen_valid = 1'b0;
-    for (int c = NUM_CHANNELS - 1; c >= 0; c--) begin
-      if (ready_channels[c]) begin
-        chosen = 6'(c);
-        chosen_valid = 1'b1;
-      end
+  end
+
+  swr_rr_pick #(.N(NUM_CHANNELS)) u_pick (
+    .request(ready_channels),
+    .pointer(pointer),
+    .grant  (chosen_grant),
+    .index  (chosen),
+    .valid  (chosen_valid)
+  );
+
+  // The chosen channel's next slot and abort flag, as an AND-OR over the one-hot grant
+  always_comb begin
+    chosen_slot = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      chosen_slot = chosen_slot | (candidate_slot[c] & {5{chosen_grant[c]}});
     end
-    for (int c = NUM_CHANNELS - 1; c >= 0; c--) begin
-      if (ready_channels[c] && 6'(c) > pointer) begin
-        chosen = 6'(c);
-      end
-    end
+    chosen_abort = |(abort_pending & chosen_grant);
   end
 
   // state registers
@@ -143,7 +152,7 @@ module swr_rx_deliver
       if (state == IDLE && chosen_valid) begin
         pointer <= chosen;
         channel <= chosen;
-        slot <= rx_rings[chosen][undelivered[chosen][2:0]];
+        slot <= chosen_slot;
       end
       if (state == HEADER) begin
         seg_type <= desc_rd_data[23:16];
@@ -189,7 +198,7 @@ module swr_rx_deliver
     case (state)
       IDLE: begin
         if (chosen_valid) begin
-          if (abort_pending[chosen]) begin
+          if (chosen_abort) begin
             state_next = ABORT;
           end else begin
             state_next = DESC_READ;
