@@ -27,7 +27,7 @@ PLACE_INPUTS = flow/config.mk flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl
 	flow/scripts/tie_padding.tcl flow/scripts/supply_connect.tcl flow/scripts/post_global_place.tcl
 
 CTS_INPUTS = flow/config.mk flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/tie_padding.tcl \
-	flow/scripts/post_cts.tcl flow/scripts/supply_connect.tcl constraints/flow.sdc constraints/swr_engine.sdc
+	flow/scripts/post_cts.tcl flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl constraints/flow.sdc constraints/swr_engine.sdc
 
 .PHONY: synth floorplan place cts FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb

@@ -10,11 +10,15 @@ export CLOCK_WIDE_WIRES ?= 0
 
 # Global routing keeps what overflow is left after ten extra passes. On the region-free placement
 # that was 562 tracks (runs/route_3.rst), so detailed routing runs its full 64 iterations to clear
-# them. Antenna repair after detailed routing would route the block again for each round, so only
-# the repair after global routing runs, with its 30% margin.
+# them. The repair after global routing, with its 30% margin, left 261 nets over the antenna
+# ratio in the routed layout (runs/signoff_2.rst). A repair on the routed database stopped in
+# detailed routing (DRT-1231), while the flow's own repair inside the routing stage took 261 nets
+# to 33 in one round and to 6 in two, with routing clean each time (runs/antenna_eco_1.rst), so
+# the stage repairs up to three rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 64
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # No timing repair at global routing in this pass. Each repair round is followed by another global
 # route of the changed nets with its own extra passes over the overflow, and the tree's repair

@@ -150,8 +150,14 @@ foreach iterm $sinks {
 }
 
 # Tree under each half
-# Gates with 64 registers or fewer hang on the first level and drive their leaves directly.
-set half_fanouts {3 4 12}
+# Every register sits behind six stages: an ungated one behind the pin buffer, the half buffer and
+# four levels; one behind a gate of 64 registers or fewer behind the pin and half buffers, a
+# first-level buffer, the gate, a buffer beside it and a leaf; one behind a larger gate behind the
+# pin buffer, the gates' trunk buffer, the gate and three levels. The first tree gave an ungated
+# register five stages and a gated one five or six, and its gates drove their leaves directly;
+# on the routed layout its arrivals at ss spread over 1.61 ns (runs/signoff_2.rst).
+set half_fanouts [expr {[info exists ::env(CLOCK_HALF_FANOUTS)] ? $::env(CLOCK_HALF_FANOUTS) : {2 3 4 6}}]
+set gate_leaf_regs [expr {[info exists ::env(CLOCK_GATE_LEAF_REGS)] ? $::env(CLOCK_GATE_LEAF_REGS) : 8}]
 foreach half {north south} {
   set half_buffer [add_clock_buffer $block $clock_buffer eng_clk_trunk_$half $centre_x [dict get $half_y $half] $trunk_net]
   set first_level [build_clock_tree $block $clock_buffer [[$half_buffer findITerm X] getNet] [dict get $half_sinks $half] $half_fanouts eng_clk_$half]
@@ -165,8 +171,10 @@ foreach half {north south} {
 build_clock_tree $block $clock_buffer $trunk_net $large_gates {1} eng_clk_trunk_gates
 puts "clock tree: [llength $large_gates] large gates on eng_clk_trunk_gates"
 
-# Tree under each gate, about 16 registers a leaf
-# A large gate drives one buffer beside it, which drives up to four more and then the leaves.
+# Tree under each gate, about CLOCK_GATE_LEAF_REGS registers a leaf
+# Each gate drives one buffer beside it; a large gate's buffer drives up to four more and then the
+# leaves. Leaves of 16 registers behind the table's gates, whose registers are spread over the
+# logic area, had up to 0.3 ns of slew at tt, and 4,914 register clock pins were over 150 ps.
 set gate_index 0
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
@@ -176,9 +184,9 @@ foreach gate $gates {
       lappend sinks [sink_location $iterm]
     }
   }
-  set leaves [expr {max(1, int(ceil([llength $sinks] / 16.0)))}]
+  set leaves [expr {max(1, int(ceil([llength $sinks] / double($gate_leaf_regs))))}]
   if {[llength $sinks] <= 64} {
-    set fanouts [list $leaves]
+    set fanouts [list 1 $leaves]
   } else {
     set branches [expr {min(4, $leaves)}]
     set fanouts [list 1 $branches [expr {int(ceil($leaves / double($branches)))}]]

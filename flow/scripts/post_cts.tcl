@@ -6,8 +6,17 @@ source $::env(SWR_FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# Slew and capacitance first, with margins for routing detours and antenna diodes: on the routed
+# layout of runs/signoff_2.rst, with no repair after the tree, 1,525 pins at ss were over the 1 ns
+# slew limit (the worst antenna diodes at 2.4 ns) and 38 over their capacitance limit. The clock
+# tree's gate copies also give each enable net many more loads.
+repair_design -slew_margin 40 -cap_margin 20 -verbose
+
 # Setup, then hold at every corner with HOLD_SLACK_MARGIN
 repair_timing_helper
+
+# Ports that repair left without a buffer
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Legalize the repair buffers
 source [file join [file dirname [info script]] tie_padding.tcl]
