@@ -58,10 +58,13 @@ export REMOVE_ABC_BUFFERS = 1
 # for a target density of 1.09 there and reverted its inflation (GPL-0053). Without the region and
 # at 0.40 the same netlist routed globally with 562 tracks of overflow and the tree's repair ended
 # at -2.05 ns instead of -5.52 (runs/route_3.rst). TABLE_REGION 1 restores the region, sized by
-# REGION_DENSITY.
+# REGION_DENSITY. On the netlist of commit 3be4147 the logic packs closer between the SRAM rows at
+# 0.50: the tree's repair started from -1.755 ns and 2,325 failing endpoints, against -2.579 ns
+# and 3,983 at 0.40, and ended with 948 endpoints and -87.7 ns of total slack, against 1,876 and
+# -111.4 ns. Global routing kept 623 tracks of overflow at 0.50 (runs/route_4.rst).
 export TABLE_REGION ?= 0
 export REGION_DENSITY ?= 0.38
-export PLACE_DENSITY ?= 0.40
+export PLACE_DENSITY ?= 0.50
 export PRE_IO_PLACEMENT_TCL = $(SWR_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SWR_SCRIPTS)/post_global_place.tcl
 export POST_MACRO_PLACE_TCL = $(SWR_SCRIPTS)/regions.tcl
