@@ -80,7 +80,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 # Routing, fill cells and the GDS
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl \
 	flow/scripts/tie_padding.tcl flow/scripts/supply_connect.tcl
-FINISH_INPUTS = flow/config.mk
+FINISH_INPUTS = flow/config.mk flow/scripts/port_net_names.tcl
 
 .PHONY: grt route gds
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -101,7 +101,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(ORFS) clean_finish
-	$(ORFS) do-finish
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/port_net_names.tcl do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
