@@ -21,3 +21,6 @@ route_3,detailed route,,,,562,0,667609,82748,placement_4 and cts_5; global overf
 signoff_2,sign-off,-2.919,-1811,0.074,,0,667609,82748,whole command on the routed GDS with --record; antenna slack clocks electrical open; 11 checks failed only on stale pending rows; own clock check 4.742 ns and 1.610 ns at ss; scan floorplan xprop trace pass
 antenna_eco_1,antenna repair,,,,,,,,flow/scripts/antenna_eco.tcl on route_3's 5_2_route.odb: 656 diodes then DRT-1231 in detailed routing; -jumper_only inserted nothing; no database written; in-stage repair (SKIP_ANTENNA_REPAIR_POST_DRT 0): 261 to 33 nets in one round, routing clean; 6 nets after the second round; stage 1 h 43 min; not through sign-off
 signoff_2_clean,sign-off,-2.919,,0.074,,0,,82748,clean clone of 8bb4e41 (ec7ffb9 for the sign-off steps), no make arguments: same 5_route.odb; SIGNOFF OPEN, 26 passed, record 23/23; 3 h 7 min on seven cores
+cts_6,clock tree trials,,,,,,,,flow/scripts/tree_trial/run.sh with placement estimates at ss; tree of 9d44beb against 3be4147: skew 1.426 to 1.015 ns (route_3 placement) and 1.194 to 0.813 ns (route_4 placement); insertion 4.016 ns at best; pins over 300 ps 3094 to 31
+placement_5,placement,-2.579,-620.0,,,,,,netlist of 3be4147 at density 0.40 (repository build folder); first try stopped at DPL-0033 (tie cell padding after improve_placement); figures are the tree stage's before repair; after repair 1876 endpoints and -111.4 ns; global overflow 512 (route_4)
+route_4,detailed route,-0.503,-156.4,0.150,623,0,,,netlist of 3be4147 at density 0.50; WNS and TNS after global routing with the func constraints and placement parasitics at ss (-0.769 and -680.1 at 0.40); tree-stage repair from -1.755 ns (2325 endpoints) to 948 endpoints and -87.7 ns (flow constraints); global overflow 623; detailed routing clean; antenna repair in the stage 232 to 15 to 7 to 0 nets; stage 1 h 50 min
