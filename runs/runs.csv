@@ -24,3 +24,5 @@ signoff_2_clean,sign-off,-2.919,,0.074,,0,,82748,clean clone of 8bb4e41 (ec7ffb9
 cts_6,clock tree trials,,,,,,,,flow/scripts/tree_trial/run.sh with placement estimates at ss; tree of 9d44beb against 3be4147: skew 1.426 to 1.015 ns (route_3 placement) and 1.194 to 0.813 ns (route_4 placement); insertion 4.016 ns at best; pins over 300 ps 3094 to 31
 placement_5,placement,-2.579,-620.0,,,,,,netlist of 3be4147 at density 0.40 (repository build folder); first try stopped at DPL-0033 (tie cell padding after improve_placement); figures are the tree stage's before repair; after repair 1876 endpoints and -111.4 ns; global overflow 512 (route_4)
 route_4,detailed route,-0.503,-156.4,0.150,623,0,,,netlist of 3be4147 at density 0.50; WNS and TNS after global routing with the func constraints and placement parasitics at ss (-0.769 and -680.1 at 0.40); tree-stage repair from -1.755 ns (2325 endpoints) to 948 endpoints and -87.7 ns (flow constraints); global overflow 623; detailed routing clean; antenna repair in the stage 232 to 15 to 7 to 0 nets; stage 1 h 50 min
+signoff_3_first,sign-off,-1.729,,,,,,,route_4 layout at ad18cce; stopped after 25 min: structure equiv gatesim rtl failed on the final netlist (scan_out[0..2] nets named like their ports after port_buffers.tcl; loops and two drivers); antenna passed; fixed by port_net_names.tcl (c4eccd3)
+signoff_3,sign-off,-1.729,-2112,0.067,,0,663270,80218,route_4 layout with the finish stage of c4eccd3; SIGNOFF OPEN 26 passed; open slack clocks electrical; antenna passes; own clock check 4.204 ns and 1.094 ns at ss (1.566 and 0.460 at ff); retry to deadline +2.429 ns; 61 min on 12 cores

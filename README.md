@@ -9,55 +9,57 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run route_3](runs/route_3.png)
+![routed GDS of swr_engine, run route_4](runs/route_4.png)
 
-The picture is the routed GDS of runs/route_3.rst, drawn by flow/scripts/gds_picture.py: met2
+The picture is the routed GDS of runs/route_4.rst, drawn by flow/scripts/gds_picture.py: met2
 red, met3 green, over the cells' outlines.
 
-**Status: routed and through the whole sign-off once, not signed off.** The RTL is frozen at
-commit e5b6fc3, with one change since that keeps seven state registers' encoding through synthesis
-(commit 966c161, doc/spec.rst, RTL freeze). `make signoff` ran from a clean clone to the GDS and
-through the sign-off command and the own checks (runs/route_3.rst, runs/signoff_2.rst). The block
-routes clean on met1 to met4 now that the channel table is no longer held in a placement region,
-and DRC, LVS, routing, power, IR drop, equivalence, the RTL match, gate-level runs, crossings and
-structure pass. Four classes of the command stay open, each in signoff/pending with its figure:
-setup slack (-2.919 ns at ss in delivery's channel pick), the clock tree (port skew and clock
-slew behind one SRAM capture gate; the own check reads 4.742 ns of insertion and 1.610 ns of skew
-at ss), antennas (261 nets, no repair after detailed routing yet) and electrical limits (slew and
-capacitance, no repair after the tree). The base revision is not released, and the backoff ECO
-exists only as an RTL patch with a trial synthesis (eco/).
+**Status: routed and through the whole sign-off, not signed off.** The RTL is frozen at commit
+e5b6fc3, with two changes since, each with its reason from a report: seven state registers keep
+their encoding through synthesis (commit 966c161), and delivery and the ACK builder pick the next
+channel through a prefix-OR grant (commit 3be4147; doc/spec.rst, RTL freeze). The layout of
+runs/route_4.rst was built from commit ad18cce's flow (density 0.50, the six-stage clock tree of
+runs/cts_6.rst, repair with margins after the tree, port buffers, antenna repair inside the
+routing stage), and its final netlist from commit c4eccd3, which renames three internal nets
+that carried a port's name; sign-off ran on commit 672bc78 (runs/signoff_3.rst). Antennas now
+pass, with DRC, LVS, routing, power, IR drop, equivalence, the RTL match, gate-level runs,
+crossings and structure. Three classes of the command stay open, each in signoff/pending with
+its figure: setup slack (-1.729 ns at ss in the table's update), the clock tree (port skew
+0.617 ns and clock slew 278.79 ps at tt; the own check reads 4.204 ns of insertion and 1.094 ns of skew at ss) and electrical
+limits (115 slew and 7 capacitance pins at ss, most behind hold buffers). The base revision is
+not released, and the backoff ECO exists only as an RTL patch with a trial synthesis (eco/).
 
-Unless a row says otherwise, the figures below come from the routed layout of runs/route_3.rst
-and the sign-off run of runs/signoff_2.rst, built from commit 8bb4e41's flow settings (the same
-routed database from either clone). The function figures come from the same run's bench,
+Unless a row says otherwise, the figures below come from the routed layout of runs/route_4.rst
+and the sign-off run of runs/signoff_3.rst. The function figures come from the same run's bench,
 coverage and mutant checks.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -2.919 ns in func (4,001 of 17,647 endpoints); +3.150 at tt, +4.300 at ff; shift meets | signoff_2 |
-| hold, every corner and mode | >= 0 | +0.074 ns (ff) | signoff_2 |
-| engine clock insertion delay, ss | <= 3.5 ns | 4.742 ns (own check, extracted); 1.701 ns at ff | signoff_2 |
-| engine clock skew, ss | <= 0.6 ns | 1.610 ns (own check); 0.596 ns at ff; sign-off port skew 0.683 ns against 0.5 | signoff_2 |
-| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.295 ns (ss, extracted) | signoff_2 |
-| placed cells | about 37,000 | 82,748, with 8,087 antenna diodes | signoff_2 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -1.729 ns in func (4,220 of 17,673 endpoints); +3.514 at tt, +4.492 at ff; shift meets | signoff_3 |
+| hold, every corner and mode | >= 0 | +0.067 ns (ff) | signoff_3 |
+| engine clock insertion delay, ss | <= 3.5 ns | 4.204 ns (own check, extracted); 1.566 ns at ff | signoff_3 |
+| engine clock skew, ss | <= 0.6 ns | 1.094 ns (own check); 0.460 ns at ff; sign-off port skew 0.617 ns against 0.5 | signoff_3 |
+| clock slew at register clock pins, tt | <= 150 ps | 278.79 ps, 2,161 of 8,027 pins over (4,914 in signoff_2) | signoff_3 |
+| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.429 ns (ss, extracted, flow/scripts/retry_timing.tcl) | signoff_3 |
+| placed cells | about 37,000 | 80,218, with 6,909 antenna diodes inserted (6,279 at global routing, 630 in routing); 64,144 in the synthesized netlist | signoff_3 |
 | channels | 24 to 40, nearest 37,000 cells | 24 | placement_1 (78,194 cells at 32) |
-| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | route_3, floorplan check |
-| global routing, met1 to met4 | no overflow | 562 tracks left after ten extra passes (75,187 with the table region) | route_3 |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_3, signoff_2 |
-| antennas | none | 261 nets over the ratio | signoff_2 |
-| slew and capacitance limits | none over | 1,525 pins over slew and 38 over capacitance at ss | signoff_2 |
-| power on the workload, static IR drop at ss | <= 3% per rail | 101.3 mW (73.6 mW in SRAMs), 0.06% drop | signoff_2 |
-| table events per cycle | 100% | 100% | signoff_2, +test=workload |
-| transmit payload rate | 100% | 100% | signoff_2, +test=workload |
-| receive payload rate | 100% | 100% | signoff_2, +test=workload |
-| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_2, +test=workload |
-| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.2%, mutants 93.3% and 90.0% | signoff_2, CI |
-| gate-level runs, equivalence, RTL match | pass | pass on the synthesized and the routed netlist | signoff_2 |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_2 |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_2 |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match | signoff_2 (make trace) |
+| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check |
+| global routing, met1 to met4 | no overflow | 623 tracks left after ten extra passes | route_4 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_4, signoff_3 |
+| antennas | none | none (232 nets after the first detailed route, 0 after three repair rounds) | route_4, signoff_3 |
+| slew and capacitance limits | none over | 115 pins over slew and 7 over capacitance at ss (1,525 and 38 in signoff_2) | signoff_3 |
+| power on the workload, static IR drop at ss | <= 3% per rail | 101.3 mW (73.6 mW in SRAMs), 0.06% drop | signoff_3 |
+| table events per cycle | 100% | 100% | signoff_3, +test=workload |
+| transmit payload rate | 100% | 100% | signoff_3, +test=workload |
+| receive payload rate | 100% | 100% | signoff_3, +test=workload |
+| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_3, +test=workload |
+| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_3, CI |
+| gate-level runs, equivalence, RTL match | pass | pass on the synthesized and the routed netlist (second run, after the net renaming) | signoff_3 |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_3 |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_3 |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match | signoff_3 (make trace) |
 | protocol models | no error | three searches clean, each under a minute | make model |
 | backoff ECO patch, cells added | <= 250 | 159 (trial synthesis of the added logic alone, on the frozen RTL) | eco_patch_1 |
 
@@ -102,29 +104,29 @@ extracted, and the floorplan check (3:2 die, 45% starting utilization, macros, p
 chains). Every step runs even when an earlier one fails, the logs are kept in build/signoff/own/,
 and tests/signoff/summary.sh prints one line a step and fails the target if any step failed. The
 sign-off command's step passes only on the verdict SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. From a
-clean checkout on seven cores it takes about three hours (runs/signoff_2.rst).
+clean checkout on seven cores it took about three hours (runs/signoff_2.rst); antenna repair inside
+the routing stage now adds about an hour (runs/route_4.rst).
 
 ## Open work
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Setup at ss misses by 2.9 ns. The worst paths run from the record flops into delivery's channel
-  pick, whose two priority loops synthesize to a chain of 42 NAND gates without ABC
-  (runs/signoff_2.rst). A tree-shaped pick is the next RTL change; no timing repair runs after
-  the tree yet.
+- Setup at ss misses by 1.7 ns, now in the table's loop: from the event queues through the
+  update into the registered result and the record flops (runs/signoff_3.rst). Delivery's
+  channel pick no longer limits (commit 3be4147). The flow's own repair reads a worst path through
+  `test_mode` into `ahb_hreadyout`, which sign-off's case analysis switches off; a false path for it in
+  constraints/flow.sdc is the next change there (runs/route_4.rst).
 - The engine clock tree misses its insertion delay and skew at ss, and sign-off's port skew and
-  clock slew, behind the SRAM capture gates whose leaf buffers stand far from the gate
-  (runs/route_3.rst).
-- Antenna repair after detailed routing: the flow's own repair in the routing stage took 261 nets
-  to 33 in one round and to 6 in two in a trial (runs/antenna_eco_1.rst), not yet through sign-off. Slew and
-  capacitance repair on the routed database.
+  clock slew (runs/cts_6.rst, runs/signoff_3.rst). The upper stages drive 0.3 to 0.4 pF of trunk
+  wire each, and the table's gated registers are spread over the whole logic area, while the plan
+  counted on one buffer under each gate driving a whole record.
+- Slew and capacitance: the worst pins sit behind hold buffers that drive long wires, and the
+  descriptor SRAM's dout1[3] carries over its 27.56 fF. A repair round on the routed database is
+  next.
 - The backoff ECO (eco/) and the release.
 
-The table's architecture stays as it is: the overflow that called for a change came from the
-placement region (runs/route_3.rst).
-
-`make signoff` ran in one piece in two clean clones: one of commit 698c6f3 with the settings that
-commit 8bb4e41 made the defaults, and one of 8bb4e41 with no arguments (checked out at ec7ffb9, the
-renewed pending list, before its sign-off steps). Both gave the same routed database. The second
-ended with SIGNOFF OPEN, 26 checks passed and the four pending classes open, with every figure
-within 2% of runs/signoff.csv (runs/signoff_2.rst).
+This round's layout was not rebuilt from a clean checkout. Synthesis and the floorplan ran in
+the repository's build folder, placement and the later stages in a clone whose stage stamps were
+renewed by hand after config.mk took the density of its make command line, and the finish stage
+ran again there for commit c4eccd3 (runs/route_4.rst, runs/signoff_3.rst). The last clean rebuild
+by `make signoff` was that of runs/signoff_2.rst, at commit 8bb4e41.
