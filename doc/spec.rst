@@ -128,9 +128,12 @@ as a patch (tests/trace/reference_fixes.patch). The traces match for 9,508 cycle
 fails at cycle 446 on the first table RTL (commit ce1f2d5), which came before the settled interface
 and the BUSY rule.
 
-On the routed layout (runs/signoff_2.rst) the worst setup path at ss, -2.919 ns, no longer ends in
-the table: it runs from the record flops into delivery's channel pick, whose two priority loops
-synthesize to a chain of 42 NAND gates, and the retry count's path to the deadline keeps +2.295 ns.
+On the routed layout of runs/signoff_2.rst the worst setup path at ss, -2.919 ns, did not end in
+the table: it ran from the record flops into delivery's channel pick, whose two priority loops
+synthesized to a chain of 42 NAND gates. With the pick as a prefix-OR grant (RTL freeze, below)
+the worst path on the layout of runs/signoff_3.rst is back in the table's loop, from the event
+queues through the update into the registered result, at -1.729 ns, and the retry count's path to
+the deadline keeps +2.429 ns.
 The paragraph below describes the placements before runs/route_3.rst.
 
 The loop is not closed yet, and this is the main open item of the design. The second placement at
@@ -362,7 +365,9 @@ runs/placement_1.rst shows the result.
 Placement and routing
 ---------------------
 
-The table's cells are placed like the rest of the logic, at a placement density of 0.40. Signals
+The table's cells are placed like the rest of the logic, at a placement density of 0.50 (0.40
+until runs/route_4.rst, where 0.50 left half as many endpoints failing after the tree's repair on
+the same netlist). Signals
 route on met1 to met4, with global-routing adjustments of 0.35, 0.3, 0.1 and 0.1, and supplies on
 met4 and met5. Until runs/route_3.rst the table's loop sat in an exclusive region at the band's
 centre, sized for 38% (earlier 55%) of its area in cells. There global routing overflowed by 75,000
@@ -428,6 +433,13 @@ driving 1 mm of wide met3 or met4 takes about 0.55 ns at the slow corner. That p
 the core centre and out to the rows (target 1.6 ns), tool-built leaves with one level of clock gates
 and a buffer under each gate that drives a whole record (target 1.4 ns), and 0.5 ns in hand, of
 which the farthest sinks can take up to 0.2 ns.
+
+As built, flow/scripts/clock_trunk.tcl lays the whole engine tree with six clkbuf_16 or gate
+stages to every register, without the wide rule, which global routing could not keep while
+overflow was left (runs/route_2.rst). Placement spreads each channel's record flops over the whole
+logic area, so no buffer under a gate drives a whole record: each gate drives a buffer beside it,
+four branches and leaves of about 8 registers. On the routed layout of runs/signoff_3.rst the tree
+has 3.11 to 4.20 ns of insertion at ss, over both limits (runs/cts_6.rst).
 
 The port budgets are given in the integration notes.
 
