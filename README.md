@@ -93,6 +93,8 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make signoff` | everything from a clean checkout to the GDS, then the sign-off command and the own checks on the final layout (below) |
 | `make trace` | the workload's port trace against the reference table RTL |
 | `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
+| `flow/scripts/tree_trial/run.sh PLACED_ODB PREFIX` | a trial of the engine clock tree on a placed database: insertion, skew and clock pin slew at ss with placement estimates |
+| `flow/scripts/stage_timing.tcl` | slow-corner timing of a stage's database with the func constraints, with `ODB` and `FLOW_VIEWS` set (openroad) |
 | `make xprop` | four-state simulation in Icarus |
 | `make model` | the Murphi models |
 
