@@ -594,9 +594,9 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
        that sentence is right.
      - minor
      - Fixed in the interface specification: "no nearer than T, and further out for T below
-       4095". The bench case with T = 4095 is still open.
-     - ``backoff_case`` with T 4095 gave 4095, 4095 and 4095 ticks (run outside the repository).
-       Add T = 4095 to ``+test=backoff_cap``.
+       4095". The bench now holds the case.
+     - ``+test=backoff_edges`` with T 4095 measures 4095, 4095 and 4095 ticks on the ECO RTL and
+       fails on the base RTL at its first doubled interval (``tests/eco/run_backoff.sh``).
    * - E3
      - ``eco/README.rst`` still lists the ECO script among the things not checked or written, and
        its verification table has no row for ``make layout-eco`` or ``signoff/swr_engine_eco.toml``,
@@ -620,8 +620,9 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
        1024 gives 4095), so neither offset overflows 12 bits. The 16-bit sum wraps with ``now``,
        and every backoff deadline lies 1 to 4095 ticks ahead. TIMEOUT 0 and 1 give 1, 2 and 4.
      - none
-     - none needed. ``+test=backoff_cap`` holds only T 2500 and 1100, so add 0, 1023, 1024, 2047,
-       2048 and 4095 to it.
+     - none needed. ``+test=backoff_cap`` now also holds T 0 and 1, and ``+test=backoff_edges``
+       holds 1023, 1024, 2047, 2048 and 4095. The second takes about 60 s of simulation, so it
+       runs in ``tests/eco/run_backoff.sh`` and not in the sign-off command's extra bench.
      - the simulation of ``backoff_logic`` above, and ``backoff_case`` with T 0, 1, 1023, 1024,
        2047, 2048 and 4095, which gave every interval after the first exactly (both outside the
        repository)

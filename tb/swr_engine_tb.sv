@@ -1976,11 +1976,45 @@ module swr_engine_tb;
     wait_traffic(40000);
   endtask
 
+  // Channel c at one TIMEOUT with BACKOFF set. backoff_case holds the intervals to the model, and
+  // the model is then held to the intervals typed in from the specification's rule.
+  task automatic backoff_timeout_case(int c, int id, int retry_limit, int timeout, int intervals[$]);
+    int timeouts[$];
+    bit backoffs[$];
+    foreach (intervals[k]) begin
+      timeouts.push_back(timeout);
+      backoffs.push_back(1);
+    end
+    backoff_case(c, id, intervals.size() + 1, retry_limit, timeouts, backoffs);
+
+    foreach (intervals[k])
+      if (retransmit_timeout(timeout, k, 1) != intervals[k])
+        fail($sformatf("T %0d interval %0d is %0d ticks in the model, expected %0d", timeout, k,
+                       retransmit_timeout(timeout, k, 1), intervals[k]));
+  endtask
+
   // The cap of 4095 ticks on 2T (T 2500) and on 4T (T 1100), with TIMEOUT raised while a deadline
-  // is armed
+  // is armed, and TIMEOUT 0 taken as 1
   task automatic run_backoff_cap();
     open_all(1, 8'h62, 8'hE2);
     backoff_case(0, 8'h74, 4, 8, '{40, 2500, 1100}, '{1, 1, 1});
+
+    // RETRY_LIMIT 3 ends these two by failure, because a close would have to land within the 4 ticks
+    // that follow the last send.
+    backoff_timeout_case(0, 8'h77, 3, 0, '{1, 2, 4});
+    backoff_timeout_case(0, 8'h78, 3, 1, '{1, 2, 4});
+    wait_traffic(40000);
+  endtask
+
+  // The cap at the edges of the 12-bit TIMEOUT: 4T at 1023 and 1024, 2T at 2047 and 2048, and
+  // T 4095. These take about a million cycles, so they are kept out of backoff_cap.
+  task automatic run_backoff_edges();
+    open_all(1, 8'h63, 8'hE3);
+    backoff_timeout_case(0, 8'h79, 8, 1023, '{1023, 2046, 4092});
+    backoff_timeout_case(0, 8'h7A, 8, 1024, '{1024, 2048, 4095});
+    backoff_timeout_case(0, 8'h7B, 8, 2047, '{2047, 4094, 4095});
+    backoff_timeout_case(0, 8'h7C, 8, 2048, '{2048, 4095, 4095});
+    backoff_timeout_case(0, 8'h7D, 8, 4095, '{4095, 4095, 4095});
     wait_traffic(40000);
   endtask
 
@@ -2644,6 +2678,10 @@ module swr_engine_tb;
       "workload": settings = '{0, 600, 15, 1200};
       "backoff": settings = '{3, 100, 8, 400};
       "backoff_cap": settings = '{3, 100, 8, 400};
+      "backoff_edges": begin
+        settings = '{3, 100, 8, 400};
+        watchdog_cycles = 1500000;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     start_run(settings[0], settings[1], settings[2], settings[3]);
@@ -2767,6 +2805,14 @@ module swr_engine_tb;
     wait (run_started);
     if (test_name == "backoff_cap") begin
       run_backoff_cap();
+      run_body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backoff_edges") begin
+      run_backoff_edges();
       run_body_done = 1;
     end
   end

@@ -32,7 +32,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module sw
 # The base revision ignores the CTRL write, so every interval stays T and the check of interval 1
 # (2T) is the first to fail there.
 status=0
-for test in backoff backoff_cap; do
+for test in backoff backoff_cap backoff_edges; do
   "$out/obj/swr_tb" +test=$test +period_ns=12.195 > "$out/$test.log" 2>&1 || true
   failure=$(grep -m 1 "BENCH FAIL" "$out/$test.log" || true)
   if [ $revision = eco ]; then
