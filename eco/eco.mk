@@ -6,6 +6,9 @@ ECO_LAYOUT_RESULTS = $(ECO_LAYOUT_WORK)/results/sky130hd/swr_engine/base
 ECO_LAYOUT_CORES ?= 7
 ECO_LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_LAYOUT_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_LAYOUT_CORES)
+# Every signal net routed anew along its guide (1), or only the changed nets (0)
+ECO_REROUTE_ALL ?= 1
+ECO_ANTENNA_ROUNDS ?= 3
 ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl
 
 .PHONY: layout-eco layout-eco-grt
@@ -20,7 +23,8 @@ $(ECO_LAYOUT_RESULTS)/6_0_base.odb: $(FLOW_RESULTS)/6_final.odb
 
 $(ECO_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_RESULTS)/6_0_base.odb $(ECO_LAYOUT_INPUTS)
 	rm -f $@ $(ECO_LAYOUT_RESULTS)/6_final.*
-	$(ECO_LAYOUT_ORFS) ECO_START_ODB=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_ANTENNA_ROUNDS=1 \
+	$(ECO_LAYOUT_ORFS) ECO_START_ODB=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
 		run RUN_SCRIPT=$(CURDIR)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=6_0_layout_eco
 	test -s $@
 

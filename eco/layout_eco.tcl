@@ -727,6 +727,24 @@ proc eco_remove_wires {name reason} {
   puts "layout eco: wires of [$net getName] removed, $reason"
   odb::dbWire_destroy [$net getWire]
 }
+# Every signal net anew along its guide
+# With the old wires kept, the router stopped at 2,235 to 2,239 violations on the route_6 layout in
+# three tries, the last with every net that a violation named routed as a new net
+# (runs/eco_layout_2.rst), while a new session on the same layout with nothing changed routed clean.
+# With ECO_REROUTE_ALL = 1 every signal net other than a clock net loses its wires before the router
+# starts, and it lays them all anew along their guides, which the change kept for every net it did
+# not touch. The clock nets keep their wires, so the tree stays as it was.
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "layout eco: wires of $removed signal nets removed, clock nets kept"
+}
 eco_step "detailed_route" {
   eco_detailed_route $route_arguments
 }

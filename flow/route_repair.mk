@@ -1,12 +1,13 @@
 # Repair after detailed routing, between the router's database and fill cells
-# Off: on the route_6 layout the incremental detailed routing of the 666 changed nets stopped at
-# 6,563 shorts and spacing errors that no further iteration changed (runs/route_repair_2.rst), so
-# the router's database goes to fill unchanged.
-ROUTE_REPAIR ?= 0
+# Clock leaves over the slew target are split, the event queues' registers take their clock from
+# higher up the tree, SRAM inputs over an antenna ratio get a buffer, then slew, capacitance, setup
+# and hold repair, and every signal net is routed anew along its guide (runs/route_repair_3.rst).
+# A router that kept the old wires and routed only the changed nets stopped at 6,563 violations on
+# the route_6 layout (runs/route_repair_2.rst).
+ROUTE_REPAIR ?= 1
 
-# Off as well: the buffers at the SRAM inputs that break an antenna rule sit in the narrow rows
-# under the bottom SRAMs, and their nets kept 106 shorts however often they were routed anew
-# (runs/antenna_buffers_1.rst).
+# The antenna buffers of a stage of their own, which kept the old wires and left 106 shorts in the
+# rows under the bottom SRAMs (runs/antenna_buffers_1.rst). The route repair above now places them.
 ANTENNA_BUFFERS ?= 0
 ROUTE_REPAIR_SCRIPT = $(CURDIR)/flow/scripts/route_repair.tcl
 ROUTE_REPAIR_FILES = flow/route_repair.mk flow/scripts/route_repair.tcl flow/scripts/antenna_buffers.tcl
@@ -25,9 +26,20 @@ export ROUTE_REPAIR_SLEW_MARGIN ?= 20
 export ROUTE_REPAIR_CAP_MARGIN ?= 20
 export ROUTE_REPAIR_SETUP_MARGIN ?= 0.0
 export ROUTE_REPAIR_HOLD_MARGIN ?= 0.1
-export ROUTE_REPAIR_TNS_PERCENT ?= 5
+export ROUTE_REPAIR_TNS_PERCENT ?= 100
 export ROUTE_REPAIR_ANTENNA_ROUNDS ?= 3
 export ROUTE_REPAIR_ROUTE_ROUNDS ?= 5
+
+# Clock leaves whose slowest sink passes this slew at ss (ns) are split in two (0 leaves them)
+export ROUTE_REPAIR_CLOCK_SLEW ?= 0.225
+# Registers clocked earlier from higher up the tree (an instance pattern, empty for none), and how
+# far above the block's earliest register clock arrival their new leaves stay (ns, at ss)
+export ROUTE_REPAIR_EARLY_LAUNCH ?= u_table/u_arb/queue*out_data*
+export ROUTE_REPAIR_EARLY_MARGIN ?= 0.1
+# A buffer at each SRAM input over an antenna ratio (1) or none (0)
+export ROUTE_REPAIR_ANTENNA_BUFFERS ?= 1
+# Every signal net routed anew along its guide (1), or only the changed nets (0)
+export ROUTE_REPAIR_REROUTE_ALL ?= 1
 
 ROUTE_REPAIR_RUN = $(ORFS) run RUN_SCRIPT=$(ROUTE_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=5_2_route_repair
 ANTENNA_BUFFER_RUN = $(ORFS) ANTENNA_BUFFER_INPUT=5_2_route_drt.odb ANTENNA_BUFFER_OUTPUT=5_2_route.odb \
