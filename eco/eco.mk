@@ -6,8 +6,12 @@ ECO_LAYOUT_RESULTS = $(ECO_LAYOUT_WORK)/results/sky130hd/swr_engine/base
 ECO_LAYOUT_CORES ?= 7
 ECO_LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_LAYOUT_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_LAYOUT_CORES)
-# Every signal net routed anew along its guide (1), or only the changed nets (0)
-ECO_REROUTE_ALL ?= 1
+# Signal nets routed anew: every one (all), those near the change (window), or only the changed
+# nets (changed); the window reaches ECO_REROUTE_MARGIN um beyond each added or resized cell. On the
+# route_6 layout, all routed clean in 48 minutes, while the window (11,775 nets) stopped at 12,517
+# violations and the changed nets alone at 2,235 (runs/eco_layout_3.rst).
+ECO_REROUTE ?= all
+ECO_REROUTE_MARGIN ?= 60
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl
 
@@ -24,7 +28,7 @@ $(ECO_LAYOUT_RESULTS)/6_0_base.odb: $(FLOW_RESULTS)/6_final.odb
 $(ECO_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_RESULTS)/6_0_base.odb $(ECO_LAYOUT_INPUTS)
 	rm -f $@ $(ECO_LAYOUT_RESULTS)/6_final.*
 	$(ECO_LAYOUT_ORFS) ECO_START_ODB=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+		ECO_REROUTE=$(ECO_REROUTE) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) \
 		run RUN_SCRIPT=$(CURDIR)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=6_0_layout_eco
 	test -s $@
 

@@ -727,23 +727,51 @@ proc eco_remove_wires {name reason} {
   puts "layout eco: wires of [$net getName] removed, $reason"
   odb::dbWire_destroy [$net getWire]
 }
-# Every signal net anew along its guide
+# Nets routed anew
 # With the old wires kept, the router stopped at 2,235 to 2,239 violations on the route_6 layout in
 # three tries, the last with every net that a violation named routed as a new net
 # (runs/eco_layout_2.rst), while a new session on the same layout with nothing changed routed clean.
-# With ECO_REROUTE_ALL = 1 every signal net other than a clock net loses its wires before the router
-# starts, and it lays them all anew along their guides, which the change kept for every net it did
-# not touch. The clock nets keep their wires, so the tree stays as it was.
-if {[env_var_equals ECO_REROUTE_ALL 1]} {
+# A router in a new session keeps the wires that it reads as they are, so new cells among them find
+# no room. ECO_REROUTE = window removes the wires of every signal net whose guide passes within
+# ECO_REROUTE_MARGIN um of an added or resized cell, and the router lays them anew along their
+# guides together with the changed nets; ECO_REROUTE = all does so for every signal net. Clock nets
+# keep their wires either way, so the tree stays as it was.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute in {window all}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tile [expr {20 * $dbu}]
+  set margin [expr {round($::env(ECO_REROUTE_MARGIN) * $dbu)}]
+  set near [dict create]
+  foreach inst [concat $added $resized] {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $margin) / $tile}]} {$x <= ([$box xMax] + $margin) / $tile} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $tile}]} {$y <= ([$box yMax] + $margin) / $tile} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
   set removed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit [expr {$reroute eq "all"}]
+    foreach guide [expr {$hit ? {} : [$net getGuides]}] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $tile}]} {!$hit && $x <= [$box xMax] / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+          if {[dict exists $near $x,$y]} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
   }
-  puts "layout eco: wires of $removed signal nets removed, clock nets kept"
+  puts "layout eco: wires of $removed signal nets removed ($reroute, [dict size $near] tiles of 20 um), clock nets kept"
 }
 eco_step "detailed_route" {
   eco_detailed_route $route_arguments
@@ -752,6 +780,10 @@ eco_step "detailed_route" {
 # Antennas on the new wires
 eco_step "antenna repair" {
   set violations [check_antennas]
+  # Diodes need free sites, and fill goes back below
+  if {$violations > 0} {
+    remove_fillers
+  }
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
     if {![repair_antennas]} {
       break
