@@ -220,10 +220,10 @@ if {$::env(ROUTE_REPAIR_CLOCK_SLEW) > 0} {
 # against 2.880 ns on the worst path), while every path into those registers has 2.9 ns or more
 # to spare (runs/signoff_4.rst). Each such leaf hangs below two to four of the tree's delay
 # buffers, which balance it to the latest sinks. The queue registers of each leaf move to a new
-# leaf buffer that takes its clock from the tree higher up: from the lowest ancestor net whose
-# arrival, with the old leaf's own delay added, stays at or above the earliest eng_clk register
-# clock arrival of the block plus ROUTE_REPAIR_EARLY_MARGIN, so that the block's skew does not grow.
-# Arrivals are those of the slow corner.
+# leaf buffer beside the tree buffer that it bypasses, which takes its clock from the lowest
+# ancestor net whose arrival, with the old leaf's own delay added, stays at or above the earliest
+# eng_clk register clock arrival of the block plus ROUTE_REPAIR_EARLY_MARGIN, so that the block's
+# skew does not grow. Arrivals are those of the slow corner.
 proc route_repair_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -278,6 +278,7 @@ proc route_repair_early_launch {pattern margin} {
     # Up the tree while the arrival stays above the floor
     set source [$leaf_input getNet]
     set ancestor $source
+    set beside $leaf
     for {set level 0} {$level < 8} {incr level} {
       set up_driver ""
       foreach iterm [$ancestor getITerms] {
@@ -291,30 +292,28 @@ proc route_repair_early_launch {pattern margin} {
       set up_arrival [route_repair_arrival [lindex [lmap iterm [$up_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]
       if {$up_arrival eq "" || $up_arrival + $leaf_delay < $floor} break
       set ancestor $up_net
+      set beside [$up_driver getInst]
     }
     if {$ancestor eq $source} {
       puts "route repair: leaf $name at [format %.3f $arrival] ns has no ancestor above the floor"
       continue
     }
-    # A new leaf buffer for the pattern's registers, at their middle
+    # A new leaf buffer for the pattern's registers
     set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_early"]
     [$copy findITerm [[$leaf_input getMTerm] getName]] connect $ancestor
     set new_net [odb::dbNet_create $block "${name}_early"]
     $new_net setSigType CLOCK
     [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-    set xs {}
-    set ys {}
     foreach clock $clocks {
       $clock disconnect
       $clock connect $new_net
-      set box [[$clock getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set master [$copy getMaster]
-    set x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    # Beside the tree buffer that it stands in for, so that the ancestor's driver, often one of the
+    # tree's small delay buffers, sees a short stub. At the registers' middle instead, that driver
+    # took 0.50 ns in place of 0.25 ns through the long wire, and the registers' clock came later
+    # than before (runs/route_repair_3.rst).
+    set box [$beside getBBox]
+    $copy setLocation [$box xMax] [$box yMin]
     $copy setPlacementStatus PLACED
     set remaining [expr {[llength [$net getITerms]] - 1}]
     puts "route repair: [llength $clocks] registers of $name at [format %.3f $arrival] ns moved to [$copy getName]\
