@@ -104,6 +104,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The timer's arrival search crashed twice in this stage at its first update, with seven and with
+# eight threads, in the input delays that take a register's clock pin as reference (ORD-2018 and
+# signal 11 in enqueueRefPinInputDelays). Timing and repair therefore run on one thread, and the
+# router gets the flow's thread count back.
+set_thread_count 1
+
 # Global routing estimates for the nets that repair changes, and extracted values for the rest
 route_repair_step "parasitics" {
   estimate_parasitics -global_routing
@@ -517,6 +523,7 @@ foreach net [$block getNets] {
 puts "route repair: $unrouted signal nets without wires"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set_thread_count $::env(NUM_CORES)
 route_repair_step "detailed_route" {
   route_repair_detailed_route $route_arguments
 }
@@ -541,6 +548,7 @@ source $scripts/supply_connect.tcl
 write_db $output
 
 # Parasitics and figures of the repaired layout
+set_thread_count 1
 route_repair_step "extraction after repair" {
   set spefs [route_repair_extract $output 5_2_route_repair]
   foreach corner {slow fast} {
