@@ -95,7 +95,15 @@ route_repair_step "extraction" {
 }
 
 # Design and constraints
-load_design $::env(ROUTE_REPAIR_INPUT) 5_1_grt.sdc
+# The timer crashed at its first update in three of seven starts of this stage, with eight, seven and
+# one thread, on the input delays that take a register's clock pin as reference (signal 11 and
+# ORD-2018 in enqueueRefPinInputDelays), while load_design had read the router's SDC and the flow's
+# constraints were read over it. The database is read here as load_design reads it, but with the
+# flow's constraints alone (runs/route_repair_4.rst).
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(SWR_FLOW_SDC)
 source $scripts/pre_global_route.tcl
@@ -103,12 +111,6 @@ source $scripts/pre_global_route.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# The timer's arrival search crashed twice in this stage at its first update, with seven and with
-# eight threads, in the input delays that take a register's clock pin as reference (ORD-2018 and
-# signal 11 in enqueueRefPinInputDelays). Timing and repair therefore run on one thread, and the
-# router gets the flow's thread count back.
-set_thread_count 1
 
 # Global routing estimates for the nets that repair changes, and extracted values for the rest
 route_repair_step "parasitics" {
@@ -523,7 +525,6 @@ foreach net [$block getNets] {
 puts "route repair: $unrouted signal nets without wires"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set_thread_count $::env(NUM_CORES)
 route_repair_step "detailed_route" {
   route_repair_detailed_route $route_arguments
 }
@@ -548,7 +549,6 @@ source $scripts/supply_connect.tcl
 write_db $output
 
 # Parasitics and figures of the repaired layout
-set_thread_count 1
 route_repair_step "extraction after repair" {
   set spefs [route_repair_extract $output 5_2_route_repair]
   foreach corner {slow fast} {
