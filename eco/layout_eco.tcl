@@ -776,6 +776,8 @@ if {$reroute in {window all}} {
 eco_step "detailed_route" {
   eco_detailed_route $route_arguments
 }
+# Checkpoint of the clean route, ahead of the antenna rounds (runs/eco_layout_4.rst)
+orfs_write_db $::env(RESULTS_DIR)/6_0_layout_eco_drt.odb
 
 # Antennas on the new wires
 eco_step "antenna repair" {
