@@ -41,3 +41,8 @@ views_2,hand-off views,,,,,,,,make views REVISION=base on the route_6 layout: el
 trace_1,port traces,,,,,,,,97fe0f5: table trace 9508 cycles match dbdf99b; ECO BACKOFF clear matches the base on workload retry sync late_ack loss
 antenna_buffers_1,antenna repair after routing,,,,,106,,,route_6 router database: buf_4 at 3 SRAM data inputs; incremental route stalled at 106 shorts under the bottom SRAMs in three tries; stage switched off; rebuilt finish gives the signed 6_final.odb again
 eco_layout_2b,layout ECO,,,,,2235,,,signed route_6 base with cf55f88: 761 stalled nets rerouted as new nets gave the same 2235 violations; stopped
+route_repair_3,repair after routing,-0.465,-112.617,,,0,,,bb700af on the route_6 router database: clock leaf split and early queue clocks; func repair estimate -0.054; every signal net routed anew clean; 1 antenna net; sign-off not run
+route_repair_4,repair after routing,-0.413,-35.431,0.049,,0,,,f9aa30d: early leaves beside the bypassed buffer; database read with the flow SDC alone; func setup of the stage's extraction; signoff_5
+signoff_5,sign-off,-0.413,-35.43,0.049,,0,712750,,route_repair_4 layout: clocks pass (141.25 ps); open slack electrical (3 pins) antenna (1 net); record fails on the changed setup figure; own clock check fails 3.868 ns insertion and 0.916 ns skew at ss
+eco_layout_3,layout ECO,,,,,12517,,,route_6 base: every signal net routed anew clean in 2894 s, then antenna diodes found no room; window of 11775 nets stalled at 12517
+eco_layout_4,layout ECO,,,,,0,,,route_repair_3 base: every signal net routed anew clean in 2822 s; antenna round 1 stopped at DRT-0352 after 141 diodes

@@ -9,29 +9,31 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run route_6](runs/route_6.png)
+![routed GDS of swr_engine, run route_repair_4](runs/route_repair_4.png)
 
-The picture is the routed GDS of runs/route_6.rst, drawn by flow/scripts/gds_picture.py: met2
-red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
+The picture is the routed GDS of runs/route_repair_4.rst, drawn by flow/scripts/gds_picture.py:
+met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
 **Status: base revision routed and through the whole sign-off, not signed off. ECO revision not
-routed.** The layout of runs/route_6.rst was built by `make signoff` from an empty build folder
-(commit 2cf602d, continued at 97fe0f5 with the repair after routing switched off), and a second
-build repeated its routed database byte for byte. The stages after routing of later commits are
-off by default and copy the router's database, and fill and finish run again gave the same final
-database. Sign-off 4 (runs/signoff_4.rst) passes DRC,
-LVS, routing, power, IR drop, equivalence, the RTL match, gate-level runs, crossings, structure,
-coverage and mutants, and the own scan flush, trace, four-state and floorplan checks. Four classes
-of the command stay open, each in signoff/pending with its figure and cause: setup at ss
-(-0.923 ns), clock pin slew at tt (87 pins at up to 163 ps), slew at ss (5 pins) and antennas
-(3 nets into SRAM data inputs). The own clock check misses its insertion limit at ss by 9 ps.
-The backoff ECO passes its function checks and adds its logic within the cell limit, but its
-incremental detailed route does not converge (runs/eco_layout_2.rst), so it has no layout to sign
-off and neither revision is released.
+routed to the end.** The latest layout (runs/route_repair_4.rst, commit f9aa30d) starts from the
+router's database of runs/route_6.rst, which `make signoff` built from an empty build folder and
+a second build repeated byte for byte. The repair stage after routing, now on by default, splits
+the clock leaves over the slew target, clocks the event queues from higher up the tree, buffers
+the SRAM inputs over an antenna ratio, repairs setup in the functional mode and routes every
+signal net anew; it ran by `make redo-route-repair` in a clone of that build, and fill, finish
+and sign-off by make. Sign-off 5 (runs/signoff_5.rst) passes DRC, LVS, routing, power, IR drop,
+equivalence, the RTL match, gate-level runs, crossings, structure, coverage, mutants and now the
+clock group (slew at tt 141.25 ps), and the own scan flush, trace, four-state and floorplan
+checks. Three classes stay open in signoff/pending: setup at ss (-0.413 ns, from -0.923), slew at
+ss (3 pins) and antennas (1 net). The own clock check now fails at ss (3.868 ns of insertion,
+0.916 ns of skew, from 3.509 and 0.559 on route_6), a fault of the stage's clock split that
+runs/signoff_5.rst traces. The backoff ECO routes clean once every signal net is routed anew, but
+its antenna round stopped at DRT-0352 (runs/eco_layout_4.rst), so it has no layout to sign off and
+neither revision is released.
 
-The figures below come from runs/route_6.rst and runs/signoff_4.rst (commit 97fe0f5) unless a row
-says otherwise.
+The figures below come from runs/route_repair_4.rst and runs/signoff_5.rst (commit f9aa30d) unless
+a row says otherwise.
 
 ## Targets and results
 
@@ -39,27 +41,27 @@ says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.923 ns in func (1,530 of 18,433 endpoints, -340.2 ns in all); tt, ff and shift meet | signoff_4 |
-| hold, every corner and mode | >= 0 | +0.112 ns | signoff_4 |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.509 ns (own check, extracted); 1.304 ns at ff | signoff_4 |
-| engine clock skew, ss | <= 0.6 ns | 0.559 ns (own check); 0.215 ns at ff; sign-off's port skew passes | signoff_4 |
-| clock slew at register clock pins, tt | <= 150 ps | 163.26 ps, 87 of 8,027 pins over | signoff_4 |
-| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.820 ns (ss, extracted, flow/scripts/retry_timing.tcl) | signoff_4 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.413 ns in func (466 of 18,433 endpoints, -35.4 ns in all); tt, ff and shift meet | signoff_5 |
+| hold, every corner and mode | >= 0 | +0.049 ns | signoff_5 |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.868 ns (own check, extracted); 1.376 ns at ff; route_6 read 3.509 ns | signoff_5 |
+| engine clock skew, ss | <= 0.6 ns | 0.916 ns (own check); 0.284 ns at ff; sign-off's port skew passes (0.269 ns) | signoff_5 |
+| clock slew at register clock pins, tt | <= 150 ps | 141.25 ps, none over | signoff_5 |
+| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.820 ns on route_6 (ss, extracted, flow/scripts/retry_timing.tcl); not measured on route_repair_4 | signoff_4 |
 | planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,156 placed besides fill and taps, 6,759 of them antenna diodes | route_6 |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_6, signoff_4 |
-| antennas | none | 3 nets on SRAM data inputs on met4 | signoff_4 |
-| slew and capacitance limits | none over | 5 pins over slew at ss, none over capacitance | signoff_4 |
-| power on the workload, static IR drop at ss | <= 3% per rail | 109.2 mW, 0.06% drop | signoff_4 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_4, signoff_5 |
+| antennas | none | 1 net on met1 into a clock gate (ratio 750.69 against 400) | signoff_5 |
+| slew and capacitance limits | none over | 3 pins over slew at ss, none over capacitance | signoff_5 |
+| power on the workload, static IR drop at ss | <= 3% per rail | 109.7 mW, 0.06% drop | signoff_5 |
 | table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_4, +test=workload |
 | sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_4, +test=workload |
 | bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_4 |
 | gate-level runs, equivalence, RTL match | pass | pass | signoff_4 |
 | crossings, structure, placement, macros, grid | pass | pass | signoff_4 |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_4 |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match commit dbdf99b | signoff_4, trace_1 |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_5 |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match commit dbdf99b | signoff_5, trace_1 |
 | protocol models | no error | three searches clean, each under a minute | make model |
 
 ### ECO revision (backoff)
@@ -70,9 +72,9 @@ says otherwise.
 | BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | trace_1 |
 | bench, coverage, mutants | as the base | 12/12 and both backoff runs, lines 97.2%, branches 92.6%, mutants 28 of 30 and 18 of 20 | eco_rtl_1 |
 | new registers | one | one (BACKOFF) | eco_rtl_1 |
-| cells added plus moved | <= 250 | 234 added, 0 moved | eco_layout_2 |
+| cells added plus moved | <= 250 | 234 added, 0 moved before antenna repair; 141 diodes more in the first antenna round | eco_layout_4 |
 | new path from TIMEOUT into the deadline | >= 0 | +0.751 ns at ss, global-route estimate | eco_layout_2 |
-| routed layout and sign-off | SIGNOFF PASS | not reached: incremental detailed route stalls at 2,235 to 2,239 violations in three tries | eco_layout_2 |
+| routed layout and sign-off | SIGNOFF PASS | not reached: routes clean with every signal net routed anew, then the antenna round stops at DRT-0352 | eco_layout_3, eco_layout_4 |
 
 ## Layout of the repository
 
@@ -101,6 +103,7 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `bash .ci/run` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement, `signoff run --early` on it and the floorplan check (about 25 minutes) |
 | `make place`, `make cts` | synthesis, floorplan and placement, then the clock tree with timing repair |
 | `make grt`, `make route`, `make gds` | global routing with antenna repair, detailed routing with fill cells, then the final report and the GDS |
+| `make redo-route-repair` | the repair stage after routing again from the kept router database 5_2_route_drt.odb (flow/route_repair.mk) |
 | `make cts-check` | the own insertion-delay and skew check on the clock-tree database, at each corner and mode |
 | `make sram-loads` | the load on each of the 256 SRAM read outputs after the tree stage, against the macro's limit |
 | `make signoff` | both revisions from a clean checkout: the base to GDS, the layout ECO on it, then the sign-off command and the own checks on each (below) |
@@ -133,21 +136,23 @@ about two and a half hours to GDS and 34 minutes of sign-off (runs/route_6.rst).
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Setup at ss misses by 0.92 ns in the table's loop, from an event queue through an update copy
-  into a record flop. A late launch clock and an early capture cost 0.52 ns, and buffers on the
-  update copy's long nets most of the rest (runs/route_6.rst). Repair after routing reached
-  -0.363 ns, but its incremental detailed route stalled (runs/route_repair_2.rst).
-- Incremental detailed routing in a new session stalls with shorts once the layout has new or
-  resized cells, although it routes a few rerouted nets clean when nothing else changed. The
-  same shorts come back when their nets are routed anew, so the cause lies with the new cells'
-  places or the incremental global route's guides, not with old wires. It stops the repair after
-  routing, the antenna buffers and the layout ECO, and is the next thing to solve
-  (runs/route_repair_2.rst, runs/antenna_buffers_1.rst, runs/eco_layout_2.rst).
-- Clock pin slew at tt (87 pins) and the tree's insertion at ss (9 ps over): the longest natural
-  branch sets the latest leaf (runs/signoff_4.rst).
-- Three SRAM data-input nets break the antenna ratio on met4. A buffer at each pin, as a stage
-  after routing, left 106 shorts in the narrow rows under the bottom SRAMs and is off
-  (runs/antenna_buffers_1.rst).
-- The ECO's sign-off, the hand-off views of the ECO revision and the release.
+- Setup at ss misses by 0.41 ns in the table's loop, from an event queue into the table's result
+  (466 endpoints). Repair after routing in the functional mode, with every net routed anew, took
+  it from -0.923 ns, and three approaches are on record: the closure changes of runs/route_6.rst,
+  the repair after routing (runs/route_repair_3.rst) and the earlier clock for the event queues
+  (runs/route_repair_4.rst). The earlier clock did not arrive earlier, since the tree's small delay
+  buffer above each new leaf drives one more clkbuf_16.
+- The own clock check at ss: the clock leaf split of the same stage left clock gates and delay
+  buffers driving two leaf buffers far apart (3.868 ns of insertion, 0.916 ns of skew), and four
+  old leaf buffers drive nothing (runs/signoff_5.rst). Each copy belongs beside the buffer it
+  copies.
+- Slew at ss on one net in u_table/source[0].u_update (3 pins) that repair left as it was, and one
+  antenna net on met1 into a clock gate.
+- The layout ECO: its antenna round after the full route stops at DRT-0352, and its diodes would
+  take the cell count over 250 (runs/eco_layout_4.rst). Then its sign-off, the hand-off views of
+  the ECO revision and the release.
+- runs/signoff.csv still holds the setup figure of sign-off 4, so sign-off's record check fails
+  until a whole run with `SIGNOFF_ARGS=--record`.
 
-The views of the base revision were built from the route_6 layout (runs/views_2.rst).
+The views of the base revision were built from the route_6 layout (runs/views_2.rst), not from
+the route_repair_4 layout.
