@@ -32,3 +32,6 @@ added cells: 375 against the goal of 250.
 The script now writes a checkpoint of the clean route (6_0_layout_eco_drt.odb) ahead of its
 antenna rounds. Next: read the ECO's incremental global-route congestion report to find where its
 guides crowd, and find a way to repair the rerouted nets' antennas that stays within the cell goal.
+
+A further run on the same base without antenna rounds (``ECO_ANTENNA_ROUNDS=0``), to have a routed
+ECO layout for the other checks, was stopped during its detailed route at the end of the session.

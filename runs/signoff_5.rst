@@ -26,7 +26,9 @@ minutes. It read the pending list of that commit, which still had a row for the 
 
 Every clock item itself passed: clock-pin slew at tt 141.25 ps against 150 (0 of 8,027 pins
 over, worst u_table/u_store/windows[2009]), and port-register skew 0.269 ns at ss against 0.5. The
-clock row is gone from signoff/pending. ``record`` fails because the setup figure moved from the
+clock row is gone from signoff/pending, and ``signoff run signoff/swr_engine.toml --only clocks``
+on the same layout with the renewed list reads ``PASS clocks 16 of 16 items passed`` (under the
+verdict SIGNOFF PARTIAL that --only gives). ``record`` fails because the setup figure moved from the
 one in runs/signoff.csv; the table was not renewed, since that needs a whole run with
 ``--record``, which was not made. Hold +0.049 ns, power 109.7 mW on the workload, IR drop 0.060%
 (VSS) and 0.052% (VDD), DRC, LVS, routing, equivalence, the RTL match, gate-level runs, bench,
