@@ -68,5 +68,5 @@ clkbuf_16, and the registers' clock comes at 3.421 ns against 3.383 ns before. T
 the floor allows is driven by one of the tree's clkbuf_2 delay buffers on every moved leaf, so
 the move cannot gain there. Taking the clock from the clkbuf_16 above it would put the registers
 near 2.9 ns, below the floor of the block's skew. The next try gives the new leaf a smaller input
-(a clkbuf_4 leaf with its registers split over more leaves), or a delay buffer of its own in
-place of the shared one.
+(a clkbuf_4 leaf with its registers split over more leaves), or its own delay buffer beside the
+old one.
