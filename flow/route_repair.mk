@@ -10,7 +10,7 @@ ROUTE_REPAIR ?= 1
 # rows under the bottom SRAMs (runs/antenna_buffers_1.rst). The route repair above now places them.
 ANTENNA_BUFFERS ?= 0
 ROUTE_REPAIR_SCRIPT = $(CURDIR)/flow/scripts/route_repair.tcl
-ROUTE_REPAIR_FILES = flow/route_repair.mk flow/scripts/route_repair.tcl flow/scripts/antenna_buffers.tcl
+ROUTE_REPAIR_FILES = flow/route_repair.mk flow/scripts/route_repair.tcl flow/scripts/clock_edits.tcl flow/scripts/antenna_buffers.tcl
 
 export ROUTE_REPAIR_INPUT = 5_2_route_drt.odb
 export ROUTE_REPAIR_OUTPUT = 5_2_route.odb
@@ -20,22 +20,39 @@ export ROUTE_REPAIR_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 export ROUTE_REPAIR_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Margins
-# Slew and capacitance keep 20% in hand for the rerouted nets. Hold repair stops 0.1 ns above zero
-# at ff and never takes setup slack from a failing path.
+# Slew and capacitance keep 20% in hand for the rerouted nets. Setup repair aims 0.3 ns above zero:
+# on the route_repair_4 layout the stage's estimate read -0.054 ns after repair and the extracted
+# layout -0.413 ns after routing (runs/route_repair_4.rst). Hold repair stops 0.1 ns above zero at
+# ff and never takes setup slack from a failing path.
 export ROUTE_REPAIR_SLEW_MARGIN ?= 20
 export ROUTE_REPAIR_CAP_MARGIN ?= 20
-export ROUTE_REPAIR_SETUP_MARGIN ?= 0.0
+export ROUTE_REPAIR_SETUP_MARGIN ?= 0.3
 export ROUTE_REPAIR_HOLD_MARGIN ?= 0.1
 export ROUTE_REPAIR_TNS_PERCENT ?= 100
 export ROUTE_REPAIR_ANTENNA_ROUNDS ?= 3
 export ROUTE_REPAIR_ROUTE_ROUNDS ?= 5
 
-# Clock leaves whose slowest sink passes this slew at ss (ns) are split in two (0 leaves them)
+# Clock leaves whose slowest sink passes this slew at ss (ns) are split in two (0 leaves them).
+# The copy stands on the line from the driver to the far half's middle at the fraction given
+# (placement near), or each driver at its half's middle (halves); with HALF = 1 both drivers of a
+# leaf without an SRAM take the next smaller clkbuf (runs/route_repair_5.rst).
 export ROUTE_REPAIR_CLOCK_SLEW ?= 0.225
-# Registers clocked earlier from higher up the tree (an instance pattern, empty for none), and how
-# far above the block's earliest register clock arrival their new leaves stay (ns, at ss)
+export ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT ?= near
+export ROUTE_REPAIR_CLOCK_SPLIT_FRACTION ?= 0.5
+export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 1
+# Registers clocked earlier from higher up the tree (an instance pattern, empty for none); how far
+# above the block's earliest register clock arrival their new leaves stay (ns, at ss); the delay
+# that a new leaf takes beyond the old leaf's, as the trial measured it; the new leaves' cell and
+# their most registers each (runs/route_repair_5.rst)
 export ROUTE_REPAIR_EARLY_LAUNCH ?= u_table/u_arb/queue*out_data*
-export ROUTE_REPAIR_EARLY_MARGIN ?= 0.1
+# Registers later than this (ns at ss) get an earlier clock too (0 for none)
+export ROUTE_REPAIR_EARLY_LATE ?= 3.45
+export ROUTE_REPAIR_EARLY_MARGIN ?= 0.0
+export ROUTE_REPAIR_EARLY_EXTRA ?= 0.1
+export ROUTE_REPAIR_EARLY_LEAF ?= sky130_fd_sc_hd__clkbuf_16
+export ROUTE_REPAIR_EARLY_MAX_SINKS ?= 24
+# A buffer beside each gate pin still over an antenna ratio after the rounds (1) or none (0)
+export ROUTE_REPAIR_GATE_BUFFERS ?= 1
 # A buffer at each SRAM input over an antenna ratio (1) or none (0)
 export ROUTE_REPAIR_ANTENNA_BUFFERS ?= 1
 # Every signal net routed anew along its guide (1), or only the changed nets (0)

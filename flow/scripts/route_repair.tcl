@@ -129,211 +129,40 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock leaves over the slew target
-# Sign-off reads clock-pin slew at tt against 150 ps. On the route_6 layout the 87 pins over it hang
-# on nine leaf nets: eight gated record leaves of u_table/u_store, whose eight or nine registers
-# spread over 200 to 330 um, and one trunk leaf of 28 counter registers, each already driven by a
-# clkbuf_16. A tt run and an ss run of the sign-off parasitics put every pin over 150 ps at tt above
-# 0.2417 ns at ss, and every pin above 0.225 ns at ss at 0.134 ns or more at tt
-# (runs/route_repair_3.rst). Each leaf whose slowest sink passes ROUTE_REPAIR_CLOCK_SLEW at the slow
-# corner gets a copy of its driver, on the same input net, and the half of its sinks on the far
-# side of the median along the wider side of their spread; each driver then sits at the middle of
-# its own half. Both copies stay on the same tree level, so no stage is added.
-proc route_repair_split_clock_leaves {threshold} {
-  set block [ord::get_db_block]
-  set worst [dict create]
-  foreach pin [get_pins [all_registers -clock_pins]] {
-    set slew [get_property $pin slew_max]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
-      dict set worst $name $slew
-    }
-  }
-  set split {}
-  dict for {name slew} $worst {
-    if {$slew <= $threshold} continue
-    set net [$block findNet $name]
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    if {$driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]] > 0} {
-      puts "route repair: clock leaf $name at [format %.3f $slew] ns left as it is"
-      continue
-    }
-    # The sinks in order along the wider side of their spread
-    set points {}
-    foreach iterm $sinks {
-      set box [[$iterm getInst] getBBox]
-      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set xs [lsort -integer [lmap p $points {lindex $p 1}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set near [lrange $points 0 [expr {$half - 1}]]
-    set far [lrange $points $half end]
-    # The copy
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set new_net [odb::dbNet_create $block "${name}_split"]
-    $new_net setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $new_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    # Each driver at the middle of its half, for the legalizer
-    foreach {cell group} [list $inst $near $copy $far] {
-      set x [expr {round([::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / double([llength $group]))}]
-      set y [expr {round([::tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / double([llength $group]))}]
-      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $cell setPlacementStatus PLACED
-    }
-    puts "route repair: clock leaf $name at [format %.3f $slew] ns split, [llength $near] and\
-      [llength $far] sinks, [[$copy getMaster] getName] [$copy getName] added"
-    lappend split [$inst getName] [$copy getName]
-  }
-  return $split
-}
-set clock_split {}
-if {$::env(ROUTE_REPAIR_CLOCK_SLEW) > 0} {
-  route_repair_step "clock leaves" {
-    set clock_split [route_repair_split_clock_leaves $::env(ROUTE_REPAIR_CLOCK_SLEW)]
+# Clock leaves over the slew target, and an earlier clock for the event queues
+source $scripts/clock_edits.tcl
+
+# Parasitics after odb edits
+# Repair refuses a timer that holds nets with stale parasitics (EST-0104). Global routing takes the
+# new nets first, and only the placement estimate empties the list of stale nets, so it runs ahead
+# of the global-routing estimate that replaces it.
+proc route_repair_refresh {} {
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $::spefs $corner]
   }
 }
 
-# Earlier clock for the event queues
-# Nearly every failing setup path at ss on the route_6 layout starts at an event queue's output
-# register (u_table/u_arb/queue[*].u_queue/out_data, 166 registers on 36 leaves of the tree) and
-# ends at a channel record, with the queue's clock about 0.5 ns later than the record's (3.397 ns
-# against 2.880 ns on the worst path), while every path into those registers has 2.9 ns or more
-# to spare (runs/signoff_4.rst). Each such leaf hangs below two to four of the tree's delay
-# buffers, which balance it to the latest sinks. The queue registers of each leaf move to a new
-# leaf buffer beside the tree buffer that it bypasses, which takes its clock from the lowest
-# ancestor net whose arrival, with the old leaf's own delay added, stays at or above the earliest
-# eng_clk register clock arrival of the block plus ROUTE_REPAIR_EARLY_MARGIN, so that the block's
-# skew does not grow. Arrivals are those of the slow corner.
-proc route_repair_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc route_repair_arrival {iterm} {
-  return [get_property [route_repair_pin $iterm] arrival_max_rise]
-}
-proc route_repair_is_clock_buffer {inst} {
-  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
-}
-proc route_repair_early_launch {pattern margin} {
-  set block [ord::get_db_block]
-  # Arrivals are read only from a timing graph that exists
-  report_worst_slack -max -digits 3
-  set earliest 1e9
-  foreach pin [all_registers -clock [get_clocks eng_clk] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < $earliest} {
-      set earliest $arrival
-    }
+set clock_split {}
+if {$::env(ROUTE_REPAIR_CLOCK_SLEW) > 0} {
+  route_repair_step "clock leaves" {
+    set clock_split [route_repair_split_clock_leaves $::env(ROUTE_REPAIR_CLOCK_SLEW) \
+      $::env(ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT) $::env(ROUTE_REPAIR_CLOCK_SPLIT_FRACTION) $::env(ROUTE_REPAIR_CLOCK_SPLIT_HALF)]
   }
-  set floor [expr {$earliest + $margin}]
-  puts "route repair: earliest eng_clk register clock arrival [format %.3f $earliest] ns, early leaves no earlier than [format %.3f $floor] ns"
-  # Leaves that clock the pattern's registers
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    dict lappend leaves [[$clock getNet] getName] $clock
-  }
-  set added {}
-  dict for {name clocks} $leaves {
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} continue
-    set leaf [$driver getInst]
-    if {![route_repair_is_clock_buffer $leaf]} {
-      puts "route repair: leaf $name is driven by [[$leaf getMaster] getName], left as it is"
-      continue
-    }
-    set leaf_input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set arrival 0
-    foreach clock $clocks {
-      set arrival [expr {max($arrival, [route_repair_arrival $clock])}]
-    }
-    set leaf_delay [expr {$arrival - [route_repair_arrival $leaf_input]}]
-    # Up the tree while the arrival stays above the floor
-    set source [$leaf_input getNet]
-    set ancestor $source
-    set beside $leaf
-    for {set level 0} {$level < 8} {incr level} {
-      set up_driver ""
-      foreach iterm [$ancestor getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set up_driver $iterm
-        }
-      }
-      if {$up_driver eq "" || ![route_repair_is_clock_buffer [$up_driver getInst]]} break
-      set up_input [lindex [lmap iterm [[$up_driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-      set up_net [$up_input getNet]
-      set up_arrival [route_repair_arrival [lindex [lmap iterm [$up_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]
-      if {$up_arrival eq "" || $up_arrival + $leaf_delay < $floor} break
-      set ancestor $up_net
-      set beside [$up_driver getInst]
-    }
-    if {$ancestor eq $source} {
-      puts "route repair: leaf $name at [format %.3f $arrival] ns has no ancestor above the floor"
-      continue
-    }
-    # A new leaf buffer for the pattern's registers
-    set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_early"]
-    [$copy findITerm [[$leaf_input getMTerm] getName]] connect $ancestor
-    set new_net [odb::dbNet_create $block "${name}_early"]
-    $new_net setSigType CLOCK
-    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-    foreach clock $clocks {
-      $clock disconnect
-      $clock connect $new_net
-    }
-    # Beside the tree buffer that it stands in for, so that the ancestor's driver, often one of the
-    # tree's small delay buffers, sees a short stub. At the registers' middle instead, that driver
-    # took 0.50 ns in place of 0.25 ns through the long wire, and the registers' clock came later
-    # than before (runs/route_repair_3.rst).
-    set box [$beside getBBox]
-    $copy setLocation [$box xMax] [$box yMin]
-    $copy setPlacementStatus PLACED
-    set remaining [expr {[llength [$net getITerms]] - 1}]
-    puts "route repair: [llength $clocks] registers of $name at [format %.3f $arrival] ns moved to [$copy getName]\
-      on [$ancestor getName], [format %.3f [expr {$arrival - $leaf_delay}]] ns at the old leaf's input, $remaining sinks left"
-    lappend added [$copy getName]
-  }
-  return $added
 }
+
 set early_leaves {}
+set early_removed {}
 if {$::env(ROUTE_REPAIR_EARLY_LAUNCH) ne ""} {
   route_repair_step "early launch" {
-    set early_leaves [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_MARGIN)]
+    lassign [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_LATE) \
+      $::env(ROUTE_REPAIR_EARLY_MARGIN) \
+      $::env(ROUTE_REPAIR_EARLY_EXTRA) $::env(ROUTE_REPAIR_EARLY_LEAF) $::env(ROUTE_REPAIR_EARLY_MAX_SINKS) \
+      route_repair_refresh] \
+      early_leaves early_removed
   }
 }
 
@@ -403,13 +232,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # of the global-routing estimate that replaces it.
 if {[llength $clock_split] > 0 || [llength $early_leaves] > 0 || $::env(ROUTE_REPAIR_ANTENNA_BUFFERS)} {
   route_repair_step "parasitics after the edits" {
-    global_route -end_incremental
-    global_route -start_incremental
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    foreach corner {slow fast} {
-      read_spef -corner $corner [dict get $spefs $corner]
-    }
+    route_repair_refresh
   }
 }
 route_repair_report "functional mode"
@@ -420,6 +243,57 @@ route_repair_step "repair_design" {
   repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN) -verbose
 }
 route_repair_report "after repair_design"
+
+# Slew misses that repair_design leaves
+# On the route_repair_4 layout repair_design left three pins at 1.532 ns on one net: an and3_1 whose
+# other two inputs are tie cells drives two loads 335 um away (u_table/source[0].u_update/_3147_),
+# and with its output constant the net has no timing path (runs/signoff_5.rst). A buf_4 beside each
+# such driver takes its loads, so the driver sees a stub and the buffer the long wire.
+proc route_repair_slew_buffers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set db_pin [sta::sta_to_db_pin [sta::find_pin $pin]]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [route_repair_driver $net]
+    if {$driver eq ""} continue
+    dict set drivers [$net getName] $driver
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set count 0
+  dict for {name driver} $drivers {
+    set net [$block findNet $name]
+    set inst [$driver getInst]
+    set buffer_name slew_buffer_$count
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "route repair: $buffer_name beside [$inst getName] takes the [llength $loads] loads of $name"
+    incr count
+  }
+  return $count
+}
+route_repair_step "slew buffers" {
+  if {[sta::max_slew_violation_count] > 0} {
+    route_repair_slew_buffers
+    route_repair_refresh
+  }
+}
+route_repair_report "after slew buffers"
 
 # Setup, then hold
 # Pin swaps and buffer removal are left out, so that every change shows as an added or resized
@@ -454,7 +328,8 @@ foreach inst [$block getInsts] {
   lappend changed $inst
   set is_changed($name) 1
 }
-puts "route repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved"
+puts "route repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+  [llength $early_removed] removed"
 set channel [open $::env(REPORTS_DIR)/5_2_route_repair_cells.txt w]
 foreach name $added {
   puts $channel "added $name [[[$block findInst $name] getMaster] getName]"
@@ -465,15 +340,20 @@ foreach name $resized {
 foreach name $moved {
   puts $channel "moved $name"
 }
+foreach name $early_removed {
+  puts $channel "removed $name [dict get $masters $name]"
+}
 close $channel
 
 # Legalize the changed cells alone
 # Every other placed cell is LOCKED for the legalizer and PLACED again after it. The legalizer
 # keeps no padding around a locked cell, so a new buffer could land against a tie cell (npc.2).
 # Each changed cell gets a site of its own padding on either side instead.
-route_repair_step "detailed_placement" {
+proc route_repair_legalize {changed} {
+  set block [ord::get_db_block]
   foreach inst $changed {
     dpl::set_padding_inst $inst 1 1
+    set is_changed([$inst getName]) 1
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -492,6 +372,9 @@ route_repair_step "detailed_placement" {
   # and those stay LOCKED here. The check therefore reads the changed cells' own padding only.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
+}
+route_repair_step "detailed_placement" {
+  route_repair_legalize $changed
 }
 
 route_repair_step "global_route -end_incremental" {
@@ -541,6 +424,57 @@ route_repair_step "antenna repair" {
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log
+
+# Gate pins still over a ratio after the rounds
+# On the route_repair_4 layout one net stayed over the met1 side-area ratio at a clock gate's GATE
+# pin (750.69 against 400) with eight diodes on it, none on the met1 piece at that pin
+# (runs/signoff_5.rst). A buf_2 beside each such pin takes that pin alone, so the long wire ends at
+# the buffer's input, and the router connects the buffer with the diodes' routing round. The
+# database before it is kept as 5_2_route_repair_antenna.odb.
+proc route_repair_gate_buffers {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\(sky130_fd_sc_hd} $text] {set pin}]]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  set added {}
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [file tail $pin]]
+    set net [$iterm getNet]
+    set name gate_buffer_[llength $added]
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm X] connect $new_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "route repair: $name beside $pin on [$net getName]"
+    lappend added $buffer
+  }
+  return $added
+}
+if {$::env(ROUTE_REPAIR_GATE_BUFFERS) && [check_antennas] > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_repair_antenna.odb
+  route_repair_step "gate buffers" {
+    set buffers [route_repair_gate_buffers $::env(REPORTS_DIR)/drt_antennas_route_repair.log]
+    if {[llength $buffers] > 0} {
+      global_route -start_incremental
+      route_repair_legalize $buffers
+      global_route -end_incremental
+      route_repair_detailed_route $route_arguments
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log
+}
 if {![design_is_routed]} {
   error "route repair: the design has unrouted nets"
 }
