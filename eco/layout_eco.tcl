@@ -773,6 +773,17 @@ if {$reroute in {window all}} {
   }
   puts "layout eco: wires of $removed signal nets removed ($reroute, [dict size $near] tiles of 20 um), clock nets kept"
 }
+# Jumpers on the global routes
+# Every rerouted net can break an antenna rule anew: on the route_repair_3 base the clean full
+# route left 102 nets over a ratio, and the first round's 141 diodes would have taken the cells
+# added from 234 to 375 against the goal of 250 (runs/eco_layout_4.rst). A jumper is a hop to the
+# layer above in the net's guide and adds no cell, so jumpers go in ahead of the detailed route
+# and diodes only where a ratio is still broken after it. With ECO_JUMPERS = 0 this is left out.
+if {$reroute eq "all" && ![env_var_equals ECO_JUMPERS 0]} {
+  eco_step "antenna jumpers" {
+    repair_antennas -jumper_only -allow_congestion
+  }
+}
 eco_step "detailed_route" {
   eco_detailed_route $route_arguments
 }
@@ -786,8 +797,11 @@ eco_step "antenna repair" {
   if {$violations > 0} {
     remove_fillers
   }
+  # The ECO's incremental global route leaves congestion where the new cells stand (GRT-0115), and
+  # without -allow_congestion the guides of the diodes' nets are marked as congested, so that the
+  # router stopped at once with DRT-0352 (runs/eco_layout_4.rst).
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
-    if {![repair_antennas]} {
+    if {![repair_antennas -allow_congestion]} {
       break
     }
     eco_detailed_route $route_arguments
