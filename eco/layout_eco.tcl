@@ -780,8 +780,9 @@ if {$reroute in {window all}} {
 # layer above in the net's guide and adds no cell, so jumpers go in ahead of the detailed route
 # and diodes only where a ratio is still broken after it. On the route_repair_4 base the global
 # router found 39 nets over a ratio and put in their jumpers, and the detailed route then stopped
-# with DRT-1231 (a pin without an access point) at 21 driver pins in turn, each on a net with a new
-# jumper, so ECO_JUMPERS = 1 turns this on and the default leaves it out (runs/eco_layout_5.rst).
+# with DRT-1231 (a pin without an access point) at 21 driver pins in turn, where the full routes
+# without jumpers met it at two pins at most. The log does not name the jumpers' nets, so the link
+# is not shown. ECO_JUMPERS = 1 turns this on; the default leaves it out (runs/eco_layout_5.rst).
 if {$reroute eq "all" && [env_var_equals ECO_JUMPERS 1]} {
   eco_step "antenna jumpers" {
     repair_antennas -jumper_only -allow_congestion
