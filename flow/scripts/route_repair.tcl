@@ -88,10 +88,14 @@ proc route_repair_detailed_route {arguments} {
 
 set input $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_INPUT)
 set output $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_OUTPUT)
+set checkpoint $::env(RESULTS_DIR)/5_2_route_repair_antenna.odb
+set resume [env_var_equals ROUTE_REPAIR_RESUME antenna]
 
 # Parasitics of the routed layout
-route_repair_step "extraction" {
-  set spefs [route_repair_extract $input 5_2_route_drt]
+if {!$resume} {
+  route_repair_step "extraction" {
+    set spefs [route_repair_extract $input 5_2_route_drt]
+  }
 }
 
 # Design and constraints
@@ -102,7 +106,7 @@ route_repair_step "extraction" {
 # flow's constraints alone (runs/route_repair_4.rst).
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_INPUT)
+read_db [expr {$resume ? $checkpoint : $input}]
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(SWR_FLOW_SDC)
@@ -113,13 +117,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # Global routing estimates for the nets that repair changes, and extracted values for the rest
-route_repair_step "parasitics" {
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    read_spef -corner $corner [dict get $spefs $corner]
+if {!$resume} {
+  route_repair_step "parasitics" {
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+      read_spef -corner $corner [dict get $spefs $corner]
+    }
   }
+  route_repair_report "before repair"
 }
-route_repair_report "before repair"
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -127,7 +133,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+if {!$resume} {
+  global_route -start_incremental
+}
 
 # Clock leaves over the slew target, and an earlier clock for the event queues
 source $scripts/clock_edits.tcl
@@ -146,206 +154,7 @@ proc route_repair_refresh {} {
   }
 }
 
-set clock_split {}
-if {$::env(ROUTE_REPAIR_CLOCK_SLEW) > 0} {
-  route_repair_step "clock leaves" {
-    set clock_split [route_repair_split_clock_leaves $::env(ROUTE_REPAIR_CLOCK_SLEW) \
-      $::env(ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT) $::env(ROUTE_REPAIR_CLOCK_SPLIT_FRACTION) $::env(ROUTE_REPAIR_CLOCK_SPLIT_HALF)]
-  }
-}
-
-set early_leaves {}
-set early_removed {}
-if {$::env(ROUTE_REPAIR_EARLY_LAUNCH) ne ""} {
-  route_repair_step "early launch" {
-    lassign [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_LATE) \
-      $::env(ROUTE_REPAIR_EARLY_MARGIN) \
-      $::env(ROUTE_REPAIR_EARLY_EXTRA) $::env(ROUTE_REPAIR_EARLY_LEAF) $::env(ROUTE_REPAIR_EARLY_MAX_SINKS) \
-      route_repair_refresh] \
-      early_leaves early_removed
-  }
-}
-
-# Buffers at SRAM inputs over an antenna ratio
-# An SRAM input carries only the gate area that the flow's LEF copy gives it (0.06 um2), so a long
-# met4 run to it breaks the side-area ratio however many diodes its net holds: three such nets stayed
-# after the routing stage's three antenna rounds on the route_6 layout (runs/signoff_4.rst). A buffer
-# 10 um outside the macro's edge at the pin leaves the long run on the buffer's input and a short net
-# into the pin. In a stage of its own, whose router kept the old wires, these buffers left 106
-# shorts in the rows under the bottom SRAMs (runs/antenna_buffers_1.rst); here their nets are
-# routed with all the others.
-proc route_repair_antenna_buffers {} {
-  set block [ord::get_db_block]
-  set report $::env(REPORTS_DIR)/route_repair_antennas_before.log
-  check_antennas -report_file $report
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\(sky130_sram} $text] {set pin}]]
-  puts "route repair: [llength $pins] SRAM pins over an antenna ratio"
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set iterm [$inst findITerm [file tail $pin]]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set macro_box [$inst getBBox]
-    if {[$box yMin] <= [$macro_box yMin]} {
-      set y [expr {[$macro_box yMin] - 10 * $dbu}]
-    } else {
-      set y [expr {[$macro_box yMax] + 10 * $dbu}]
-    }
-    # Made in the database, since the timer's mix of extracted and estimated parasitics stops
-    # insert_buffer (EST-0104)
-    set name antenna_buffer_$count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$buffer findITerm X] connect $new_net
-    set master [$buffer getMaster]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "route repair: $name for $pin at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
-    incr count
-  }
-}
-if {$::env(ROUTE_REPAIR_ANTENNA_BUFFERS)} {
-  route_repair_step "antenna buffers" {
-    route_repair_antenna_buffers
-  }
-}
-
-# Functional mode for setup, slew and capacitance
-# The flow's constraints leave scan_en and test_mode free with half a period each, so that shift
-# paths get hold repair. On the route_6 layout setup repair then stopped at -0.363 ns on the scan
-# enable of a clock gate (u_table/u_store/channel[3].u_gate/u_icg_copy22/SCE), a path that sign-off
-# fixes by case analysis (runs/route_repair_2.rst). Both are held at their functional value until
-# hold repair.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# Parasitics again after the edits above
-# Repair refuses a timer that holds nets with stale parasitics (EST-0104). Global routing takes the
-# new nets first, and only the placement estimate empties the list of stale nets, so it runs ahead
-# of the global-routing estimate that replaces it.
-if {[llength $clock_split] > 0 || [llength $early_leaves] > 0 || $::env(ROUTE_REPAIR_ANTENNA_BUFFERS)} {
-  route_repair_step "parasitics after the edits" {
-    route_repair_refresh
-  }
-}
-route_repair_report "functional mode"
-
-# Slew and capacitance
-# The margins leave room for the rerouted nets, whose global routes read shorter than their wires.
-route_repair_step "repair_design" {
-  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN) -verbose
-}
-route_repair_report "after repair_design"
-
-# Slew misses that repair_design leaves
-# On the route_repair_4 layout repair_design left three pins at 1.532 ns on one net: an and3_1 whose
-# other two inputs are tie cells drives two loads 335 um away (u_table/source[0].u_update/_3147_),
-# and with its output constant the net has no timing path (runs/signoff_5.rst). A buf_4 beside each
-# such driver takes its loads, so the driver sees a stub and the buffer the long wire.
-proc route_repair_slew_buffers {} {
-  set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    set db_pin [sta::sta_to_db_pin [sta::find_pin $pin]]
-    if {$db_pin eq "NULL" || $db_pin eq ""} continue
-    set net [$db_pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver [route_repair_driver $net]
-    if {$driver eq ""} continue
-    dict set drivers [$net getName] $driver
-  }
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  set count 0
-  dict for {name driver} $drivers {
-    set net [$block findNet $name]
-    set inst [$driver getInst]
-    set buffer_name slew_buffer_$count
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    set new_net [odb::dbNet_create $block ${buffer_name}_net]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    set box [$inst getBBox]
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    puts "route repair: $buffer_name beside [$inst getName] takes the [llength $loads] loads of $name"
-    incr count
-  }
-  return $count
-}
-route_repair_step "slew buffers" {
-  if {[sta::max_slew_violation_count] > 0} {
-    route_repair_slew_buffers
-    route_repair_refresh
-  }
-}
-route_repair_report "after slew buffers"
-
-# Setup, then hold
-# Pin swaps and buffer removal are left out, so that every change shows as an added or resized
-# cell in the list below.
-route_repair_step "repair_timing -setup" {
-  repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
-    -repair_tns $::env(ROUTE_REPAIR_TNS_PERCENT) -skip_pin_swap -skip_buffer_removal -verbose
-}
-unset_case_analysis [get_ports {scan_en test_mode}]
-route_repair_step "repair_timing -hold" {
-  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
-    -skip_pin_swap -skip_buffer_removal -verbose
-}
-route_repair_report "after repair_timing"
-
-# Changed cells
-set added {}
-set resized {}
-set moved {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend added $name
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  } elseif {[lsearch -exact $clock_split $name] >= 0} {
-    lappend moved $name
-  } else {
-    continue
-  }
-  lappend changed $inst
-  set is_changed($name) 1
-}
-puts "route repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
-  [llength $early_removed] removed"
-set channel [open $::env(REPORTS_DIR)/5_2_route_repair_cells.txt w]
-foreach name $added {
-  puts $channel "added $name [[[$block findInst $name] getMaster] getName]"
-}
-foreach name $resized {
-  puts $channel "resized $name [dict get $masters $name] [[[$block findInst $name] getMaster] getName]"
-}
-foreach name $moved {
-  puts $channel "moved $name"
-}
-foreach name $early_removed {
-  puts $channel "removed $name [dict get $masters $name]"
-}
-close $channel
-
-# Legalize the changed cells alone
+# Legalization of changed cells alone
 # Every other placed cell is LOCKED for the legalizer and PLACED again after it. The legalizer
 # keeps no padding around a locked cell, so a new buffer could land against a tie cell (npc.2).
 # Each changed cell gets a site of its own padding on either side instead.
@@ -369,61 +178,269 @@ proc route_repair_legalize {changed} {
     $inst setPlacementStatus PLACED
   }
   # A routed layout can already hold tie cells against a neighbour (four in the route_4 layout),
-  # and those stay LOCKED here. The check therefore reads the changed cells' own padding only.
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  # and diodes that the antenna rounds placed without padding (two neighbours on the route_repair_5
+  # layout), and those stay LOCKED here. The check therefore reads the changed cells' own padding.
+  set_placement_padding -global -left 0 -right 0
   check_placement -verbose
 }
-route_repair_step "detailed_placement" {
-  route_repair_legalize $changed
-}
-
-route_repair_step "global_route -end_incremental" {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-}
-source $scripts/supply_connect.tcl
-
-# Detailed routing on the kept guides
-# Global routing has removed the wires of every net that repair or legalization changed. A new
-# session that routed only those nets among the old wires stopped at 6,563 violations on the
-# route_6 layout, and the same held for the antenna buffers and the layout ECO (runs/route_6.rst).
-# With ROUTE_REPAIR_REROUTE_ALL = 1 every signal net other than a clock net loses its wires, and the
-# router lays them all anew along their guides, as in the routing stage; the clock nets keep theirs.
-if {$::env(ROUTE_REPAIR_REROUTE_ALL)} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "route repair: wires of $removed signal nets removed, clock nets kept"
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "route repair: $unrouted signal nets without wires"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-route_repair_step "detailed_route" {
-  route_repair_detailed_route $route_arguments
-}
 
-# Antennas on the new wires
-route_repair_step "antenna repair" {
-  set violations [check_antennas]
-  for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
-    if {![repair_antennas]} {
-      break
+# From the checkpoint after the antenna rounds
+# With ROUTE_REPAIR_RESUME = antenna the stage reads 5_2_route_repair_antenna.odb, which it writes
+# ahead of the gate buffers below, and goes on from there: on the route_repair_5 run the
+# legalization of those buffers stopped at its padding check after 88 minutes of routing.
+if {!$resume} {
+  set clock_split {}
+  if {$::env(ROUTE_REPAIR_CLOCK_SLEW) > 0} {
+    route_repair_step "clock leaves" {
+      set clock_split [route_repair_split_clock_leaves $::env(ROUTE_REPAIR_CLOCK_SLEW) \
+        $::env(ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT) $::env(ROUTE_REPAIR_CLOCK_SPLIT_FRACTION) $::env(ROUTE_REPAIR_CLOCK_SPLIT_HALF)]
     }
-    route_repair_detailed_route $route_arguments
-    set violations [check_antennas]
   }
+
+  set early_leaves {}
+  set early_removed {}
+  if {$::env(ROUTE_REPAIR_EARLY_LAUNCH) ne ""} {
+    route_repair_step "early launch" {
+      lassign [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_LATE) \
+        $::env(ROUTE_REPAIR_EARLY_MARGIN) \
+        $::env(ROUTE_REPAIR_EARLY_EXTRA) $::env(ROUTE_REPAIR_EARLY_LEAF) $::env(ROUTE_REPAIR_EARLY_MAX_SINKS) \
+        route_repair_refresh] \
+        early_leaves early_removed
+    }
+  }
+
+  # Buffers at SRAM inputs over an antenna ratio
+  # An SRAM input carries only the gate area that the flow's LEF copy gives it (0.06 um2), so a long
+  # met4 run to it breaks the side-area ratio however many diodes its net holds: three such nets stayed
+  # after the routing stage's three antenna rounds on the route_6 layout (runs/signoff_4.rst). A buffer
+  # 10 um outside the macro's edge at the pin leaves the long run on the buffer's input and a short net
+  # into the pin. In a stage of its own, whose router kept the old wires, these buffers left 106
+  # shorts in the rows under the bottom SRAMs (runs/antenna_buffers_1.rst); here their nets are
+  # routed with all the others.
+  proc route_repair_antenna_buffers {} {
+    set block [ord::get_db_block]
+    set report $::env(REPORTS_DIR)/route_repair_antennas_before.log
+    check_antennas -report_file $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\(sky130_sram} $text] {set pin}]]
+    puts "route repair: [llength $pins] SRAM pins over an antenna ratio"
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach pin $pins {
+      set inst [$block findInst [file dirname $pin]]
+      set iterm [$inst findITerm [file tail $pin]]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set macro_box [$inst getBBox]
+      if {[$box yMin] <= [$macro_box yMin]} {
+        set y [expr {[$macro_box yMin] - 10 * $dbu}]
+      } else {
+        set y [expr {[$macro_box yMax] + 10 * $dbu}]
+      }
+      # Made in the database, since the timer's mix of extracted and estimated parasitics stops
+      # insert_buffer (EST-0104)
+      set name antenna_buffer_$count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $new_net
+      [$buffer findITerm X] connect $new_net
+      set master [$buffer getMaster]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      puts "route repair: $name for $pin at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+      incr count
+    }
+  }
+  if {$::env(ROUTE_REPAIR_ANTENNA_BUFFERS)} {
+    route_repair_step "antenna buffers" {
+      route_repair_antenna_buffers
+    }
+  }
+
+  # Functional mode for setup, slew and capacitance
+  # The flow's constraints leave scan_en and test_mode free with half a period each, so that shift
+  # paths get hold repair. On the route_6 layout setup repair then stopped at -0.363 ns on the scan
+  # enable of a clock gate (u_table/u_store/channel[3].u_gate/u_icg_copy22/SCE), a path that sign-off
+  # fixes by case analysis (runs/route_repair_2.rst). Both are held at their functional value until
+  # hold repair.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Parasitics again after the edits above
+  # Repair refuses a timer that holds nets with stale parasitics (EST-0104). Global routing takes the
+  # new nets first, and only the placement estimate empties the list of stale nets, so it runs ahead
+  # of the global-routing estimate that replaces it.
+  if {[llength $clock_split] > 0 || [llength $early_leaves] > 0 || $::env(ROUTE_REPAIR_ANTENNA_BUFFERS)} {
+    route_repair_step "parasitics after the edits" {
+      route_repair_refresh
+    }
+  }
+  route_repair_report "functional mode"
+
+  # Slew and capacitance
+  # The margins leave room for the rerouted nets, whose global routes read shorter than their wires.
+  route_repair_step "repair_design" {
+    repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN) -verbose
+  }
+  route_repair_report "after repair_design"
+
+  # Slew misses that repair_design leaves
+  # On the route_repair_4 layout repair_design left three pins at 1.532 ns on one net: an and3_1 whose
+  # other two inputs are tie cells drives two loads 335 um away (u_table/source[0].u_update/_3147_),
+  # and with its output constant the net has no timing path (runs/signoff_5.rst). A buf_4 beside each
+  # such driver takes its loads, so the driver sees a stub and the buffer the long wire.
+  proc route_repair_slew_buffers {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      set db_pin [sta::sta_to_db_pin [sta::find_pin $pin]]
+      if {$db_pin eq "NULL" || $db_pin eq ""} continue
+      set net [$db_pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [route_repair_driver $net]
+      if {$driver eq ""} continue
+      dict set drivers [$net getName] $driver
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    set count 0
+    dict for {name driver} $drivers {
+      set net [$block findNet $name]
+      set inst [$driver getInst]
+      set buffer_name slew_buffer_$count
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set new_net [odb::dbNet_create $block ${buffer_name}_net]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      set box [$inst getBBox]
+      $buffer setLocation [$box xMax] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      puts "route repair: $buffer_name beside [$inst getName] takes the [llength $loads] loads of $name"
+      incr count
+    }
+    return $count
+  }
+  route_repair_step "slew buffers" {
+    if {[sta::max_slew_violation_count] > 0} {
+      route_repair_slew_buffers
+      route_repair_refresh
+    }
+  }
+  route_repair_report "after slew buffers"
+
+  # Setup, then hold
+  # Pin swaps and buffer removal are left out, so that every change shows as an added or resized
+  # cell in the list below.
+  route_repair_step "repair_timing -setup" {
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
+      -repair_tns $::env(ROUTE_REPAIR_TNS_PERCENT) -skip_pin_swap -skip_buffer_removal -verbose
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  route_repair_step "repair_timing -hold" {
+    repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
+      -skip_pin_swap -skip_buffer_removal -verbose
+  }
+  route_repair_report "after repair_timing"
+
+  # Changed cells
+  set added {}
+  set resized {}
+  set moved {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend added $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    } elseif {[lsearch -exact $clock_split $name] >= 0} {
+      lappend moved $name
+    } else {
+      continue
+    }
+    lappend changed $inst
+    set is_changed($name) 1
+  }
+  puts "route repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+    [llength $early_removed] removed"
+  set channel [open $::env(REPORTS_DIR)/5_2_route_repair_cells.txt w]
+  foreach name $added {
+    puts $channel "added $name [[[$block findInst $name] getMaster] getName]"
+  }
+  foreach name $resized {
+    puts $channel "resized $name [dict get $masters $name] [[[$block findInst $name] getMaster] getName]"
+  }
+  foreach name $moved {
+    puts $channel "moved $name"
+  }
+  foreach name $early_removed {
+    puts $channel "removed $name [dict get $masters $name]"
+  }
+  close $channel
+
+  # Legalize the changed cells alone
+  route_repair_step "detailed_placement" {
+    route_repair_legalize $changed
+  }
+
+  route_repair_step "global_route -end_incremental" {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  }
+  source $scripts/supply_connect.tcl
+
+  # Detailed routing on the kept guides
+  # Global routing has removed the wires of every net that repair or legalization changed. A new
+  # session that routed only those nets among the old wires stopped at 6,563 violations on the
+  # route_6 layout, and the same held for the antenna buffers and the layout ECO (runs/route_6.rst).
+  # With ROUTE_REPAIR_REROUTE_ALL = 1 every signal net other than a clock net loses its wires, and the
+  # router lays them all anew along their guides, as in the routing stage; the clock nets keep theirs.
+  if {$::env(ROUTE_REPAIR_REROUTE_ALL)} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "route repair: wires of $removed signal nets removed, clock nets kept"
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "route repair: $unrouted signal nets without wires"
+  route_repair_step "detailed_route" {
+    route_repair_detailed_route $route_arguments
+  }
+
+  # Antennas on the new wires
+  route_repair_step "antenna repair" {
+    set violations [check_antennas]
+    for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+      if {![repair_antennas]} {
+        break
+      }
+      route_repair_detailed_route $route_arguments
+      set violations [check_antennas]
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log
 
 # Gate pins still over a ratio after the rounds
 # On the route_repair_4 layout one net stayed over the met1 side-area ratio at a clock gate's GATE
@@ -436,7 +453,20 @@ proc route_repair_gate_buffers {report} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\(sky130_fd_sc_hd} $text] {set pin}]]
+  # The report lists every gate pin of a violating net; only those with a VIOLATED line count.
+  set pins {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+      set pin [expr {[string match sky130_fd_sc_hd__* $master] ? $name : ""}]
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  set pins [lsort -unique $pins]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
   set added {}
   foreach pin $pins {
@@ -462,8 +492,11 @@ proc route_repair_gate_buffers {report} {
   }
   return $added
 }
-if {$::env(ROUTE_REPAIR_GATE_BUFFERS) && [check_antennas] > 0} {
-  write_db $::env(RESULTS_DIR)/5_2_route_repair_antenna.odb
+if {$::env(ROUTE_REPAIR_GATE_BUFFERS) && \
+    [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log] > 0} {
+  if {!$resume} {
+    write_db $checkpoint
+  }
   route_repair_step "gate buffers" {
     set buffers [route_repair_gate_buffers $::env(REPORTS_DIR)/drt_antennas_route_repair.log]
     if {[llength $buffers] > 0} {
