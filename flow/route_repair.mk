@@ -51,8 +51,10 @@ export ROUTE_REPAIR_EARLY_MARGIN ?= 0.0
 export ROUTE_REPAIR_EARLY_EXTRA ?= 0.1
 export ROUTE_REPAIR_EARLY_LEAF ?= sky130_fd_sc_hd__clkbuf_16
 export ROUTE_REPAIR_EARLY_MAX_SINKS ?= 24
-# A buffer beside each gate pin still over an antenna ratio after the rounds (1) or none (0)
-export ROUTE_REPAIR_GATE_BUFFERS ?= 1
+# A buffer beside each gate pin still over an antenna ratio after the rounds (1) or none (0). On
+# the route_repair_5 run the router's round for one such buffer stopped at 46 violations with
+# nets left unrouted, as every router run that kept the old wires has here (runs/route_repair_5.rst).
+export ROUTE_REPAIR_GATE_BUFFERS ?= 0
 # A buffer at each SRAM input over an antenna ratio (1) or none (0)
 export ROUTE_REPAIR_ANTENNA_BUFFERS ?= 1
 # Every signal net routed anew along its guide (1), or only the changed nets (0)

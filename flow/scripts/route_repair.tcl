@@ -446,8 +446,10 @@ if {!$resume} {
 # On the route_repair_4 layout one net stayed over the met1 side-area ratio at a clock gate's GATE
 # pin (750.69 against 400) with eight diodes on it, none on the met1 piece at that pin
 # (runs/signoff_5.rst). A buf_2 beside each such pin takes that pin alone, so the long wire ends at
-# the buffer's input, and the router connects the buffer with the diodes' routing round. The
-# database before it is kept as 5_2_route_repair_antenna.odb.
+# the buffer's input, and the router connects the buffer with the diodes' routing round. On the
+# route_repair_5 layout that round stopped at 46 violations with nets unrouted, so the step is off
+# by default (ROUTE_REPAIR_GATE_BUFFERS). The database before it is kept as
+# 5_2_route_repair_antenna.odb.
 proc route_repair_gate_buffers {report} {
   set block [ord::get_db_block]
   set channel [open $report]
@@ -492,11 +494,11 @@ proc route_repair_gate_buffers {report} {
   }
   return $added
 }
+if {!$resume} {
+  write_db $checkpoint
+}
 if {$::env(ROUTE_REPAIR_GATE_BUFFERS) && \
     [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log] > 0} {
-  if {!$resume} {
-    write_db $checkpoint
-  }
   route_repair_step "gate buffers" {
     set buffers [route_repair_gate_buffers $::env(REPORTS_DIR)/drt_antennas_route_repair.log]
     if {[llength $buffers] > 0} {
