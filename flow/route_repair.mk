@@ -45,8 +45,9 @@ export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 1
 # that a new leaf takes beyond the old leaf's, as the trial measured it; the new leaves' cell and
 # their most registers each (runs/route_repair_5.rst)
 export ROUTE_REPAIR_EARLY_LAUNCH ?= u_table/u_arb/queue*out_data*
-# Registers later than this (ns at ss) get an earlier clock too (0 for none)
-export ROUTE_REPAIR_EARLY_LATE ?= 3.45
+# Registers, and clock gates above registers, later than this (ns at ss) get an earlier clock too (0
+# for none). At 3.45 the route_repair_5 layout read 3.506 ns of insertion (runs/route_repair_5.rst).
+export ROUTE_REPAIR_EARLY_LATE ?= 3.40
 export ROUTE_REPAIR_EARLY_MARGIN ?= 0.0
 export ROUTE_REPAIR_EARLY_EXTRA ?= 0.1
 export ROUTE_REPAIR_EARLY_LEAF ?= sky130_fd_sc_hd__clkbuf_16

@@ -27,6 +27,30 @@ proc route_repair_input {inst} {
   }
   return ""
 }
+# The latest (mode max) or earliest (mode min) register clock arrival below a clock net, through at
+# most `depth` clock buffers and clock gates
+proc route_repair_below {net depth mode} {
+  set found ""
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[route_repair_is_clock_buffer $inst] || [string match *sdlclkp* $master]} {
+      if {$depth <= 0} continue
+      set out [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]
+      set arrival [route_repair_below [[$inst findITerm $out] getNet] [expr {$depth - 1}] $mode]
+    } else {
+      set arrival [route_repair_arrival $iterm]
+    }
+    if {$arrival ne "" && ($found eq "" || ($mode eq "max" ? $arrival > $found : $arrival < $found))} {
+      set found $arrival
+    }
+  }
+  return $found
+}
 proc route_repair_sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -197,7 +221,9 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
 # it that is then left without one.
 # Registers clocked later than `late` (ns at ss, 0 for none) join the pattern's, so that the block's
 # insertion delay stays under its limit: on route_6 the latest register came at 3.509 ns against
-# 3.5 (runs/signoff_4.rst). Once the new leaves stand, `refresh` renews the parasitics, and a new
+# 3.5 (runs/signoff_4.rst). A clock gate joins when a register below it is that late, and its whole
+# leaf then moves: on the route_repair_5 layout six gated leaves at 3.45 to 3.53 ns had no
+# ancestor above the floor, since the walk up the tree stops at the gate (runs/route_repair_5.rst). Once the new leaves stand, `refresh` renews the parasitics, and a new
 # leaf whose earliest register comes before the floor takes the next smaller clkbuf, for up to two
 # rounds: in the trial the selection's estimate was up to 0.12 ns late.
 proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks refresh} {
@@ -224,14 +250,19 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$clock isOutputSignal]} continue
     if {![string match $pattern [$inst getName]]} {
-      if {$late <= 0 || [string match *sdlclkp* [[$inst getMaster] getName]]} continue
-      set arrival [route_repair_arrival $clock]
+      if {$late <= 0} continue
+      if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        # A clock gate moves with its whole leaf when a register below it is late
+        set arrival [route_repair_below [[$inst findITerm GCLK] getNet] 3 max]
+      } else {
+        set arrival [route_repair_arrival $clock]
+      }
       if {$arrival eq "" || $arrival <= $late} continue
       incr late_count
     }
     dict lappend leaves [[$clock getNet] getName] $clock
   }
-  puts "route repair: $late_count registers later than $late ns join the pattern's"
+  puts "route repair: $late_count registers and clock gates later than $late ns join the pattern's"
   # The net that each leaf's registers move to, from arrivals before any edit
   set groups [dict create]
   dict for {name clocks} $leaves {
@@ -327,14 +358,9 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
     set resized 0
     foreach name $added {
       set inst [$block findInst $name]
-      set low 1e9
-      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          set low [expr {min($low, [route_repair_arrival $iterm])}]
-        }
-      }
+      set low [route_repair_below [[$inst findITerm X] getNet] 3 min]
       set master [[$inst getMaster] getName]
-      if {$low < $floor && [dict exists $smaller $master]} {
+      if {$low ne "" && $low < $floor && [dict exists $smaller $master]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
         puts "route repair: $name at [format %.3f $low] ns, under the floor, takes [dict get $smaller $master]"
         incr resized
