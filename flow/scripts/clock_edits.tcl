@@ -226,7 +226,7 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
 # ancestor above the floor, since the walk up the tree stops at the gate (runs/route_repair_5.rst). Once the new leaves stand, `refresh` renews the parasitics, and a new
 # leaf whose earliest register comes before the floor takes the next smaller clkbuf, for up to two
 # rounds: in the trial the selection's estimate was up to 0.12 ns late.
-proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks refresh} {
+proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks slew_limit refresh} {
   set block [ord::get_db_block]
   set db_master [[ord::get_db] findMaster $leaf_master]
   if {$db_master eq "NULL"} {
@@ -350,23 +350,44 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
       set net $up_net
     }
   }
-  # Leaves that came before the floor take a smaller cell
+  # Leaves that came before the floor take a smaller cell, as long as the slew at their sinks stays
+  # under `slew_limit` (ns at ss). Sign-off 6 read 277 ps at tt on the sinks of clkbuf_4 leaves,
+  # against 150 (runs/signoff_6.rst): a leaf over the limit gets its larger cell back.
   set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
-  for {set round 1} {$round <= 2} {incr round} {
+  set larger [dict create sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
+  set done [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
     $refresh
     set resized 0
     foreach name $added {
+      if {[dict exists $done $name]} continue
       set inst [$block findInst $name]
-      set low [route_repair_below [[$inst findITerm X] getNet] 3 min]
+      set net [[$inst findITerm X] getNet]
+      set low [route_repair_below $net 3 min]
+      set slew 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slew [expr {max($slew, [get_property [route_repair_pin $iterm] slew_max])}]
+        }
+      }
       set master [[$inst getMaster] getName]
-      if {$low ne "" && $low < $floor && [dict exists $smaller $master]} {
+      if {$slew > $slew_limit && [dict exists $larger $master] && $master ne $leaf_master} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        puts "route repair: $name at [format %.3f $slew] ns of slew takes [dict get $larger $master] back"
+        dict set done $name 1
+        incr resized
+      } elseif {$low ne "" && $low < $floor && [dict exists $smaller $master]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
         puts "route repair: $name at [format %.3f $low] ns, under the floor, takes [dict get $smaller $master]"
         incr resized
       }
     }
     if {$resized == 0} break
+  }
+  if {$resized > 0} {
+    $refresh
   }
   return [list $added $removed]
 }

@@ -206,7 +206,7 @@ if {!$resume} {
       lassign [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_LATE) \
         $::env(ROUTE_REPAIR_EARLY_MARGIN) \
         $::env(ROUTE_REPAIR_EARLY_EXTRA) $::env(ROUTE_REPAIR_EARLY_LEAF) $::env(ROUTE_REPAIR_EARLY_MAX_SINKS) \
-        route_repair_refresh] \
+        $::env(ROUTE_REPAIR_CLOCK_SLEW) route_repair_refresh] \
         early_leaves early_removed
     }
   }

@@ -63,7 +63,7 @@ if {$::env(TRIAL_PATTERN) ne ""} {
     }
   }
   lassign [route_repair_early_launch $::env(TRIAL_PATTERN) $::env(TRIAL_LATE) $::env(TRIAL_MARGIN) $::env(TRIAL_EXTRA) \
-    $::env(TRIAL_LEAF) $::env(TRIAL_MAX_SINKS) trial_refresh] added removed
+    $::env(TRIAL_LEAF) $::env(TRIAL_MAX_SINKS) $::env(TRIAL_SPLIT) trial_refresh] added removed
   puts "trial: [llength $added] early leaves added, [llength $removed] buffers removed"
 }
 trial_report "after"
