@@ -9,31 +9,31 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run route_repair_4](runs/route_repair_4.png)
+![routed GDS of swr_engine, run route_repair_5](runs/route_repair_5.png)
 
-The picture is the routed GDS of runs/route_repair_4.rst, drawn by flow/scripts/gds_picture.py:
+The picture is the routed GDS of runs/route_repair_5.rst, drawn by flow/scripts/gds_picture.py:
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
-**Status: base revision routed and through the whole sign-off, not signed off. ECO revision not
-routed to the end.** The latest layout (runs/route_repair_4.rst, commit f9aa30d) starts from the
-router's database of runs/route_6.rst, which `make signoff` built from an empty build folder and
-a second build repeated byte for byte. The repair stage after routing, now on by default, splits
-the clock leaves over the slew target, clocks the event queues from higher up the tree, buffers
-the SRAM inputs over an antenna ratio, repairs setup in the functional mode and routes every
-signal net anew; it ran by `make redo-route-repair` in a clone of that build, and fill, finish
-and sign-off by make. Sign-off 5 (runs/signoff_5.rst) passes DRC, LVS, routing, power, IR drop,
-equivalence, the RTL match, gate-level runs, crossings, structure, coverage, mutants and now the
-clock group (slew at tt 141.25 ps), and the own scan flush, trace, four-state and floorplan
-checks. Three classes stay open in signoff/pending: setup at ss (-0.413 ns, from -0.923), slew at
-ss (3 pins) and antennas (1 net). The own clock check now fails at ss (3.868 ns of insertion,
-0.916 ns of skew, from 3.509 and 0.559 on route_6), a fault of the stage's clock split that
-runs/signoff_5.rst traces. The backoff ECO routes clean once every signal net is routed anew, but
-its antenna round stopped at DRT-0352 (runs/eco_layout_4.rst), so it has no layout to sign off and
-neither revision is released.
+**Status: base revision routed and through the whole sign-off, not signed off. ECO revision routed
+on an earlier base, not signed off; neither revision is released.** The latest layout
+(runs/route_repair_5.rst) starts from the router's database of runs/route_6.rst, which `make
+signoff` built from an empty build folder and a second build repeated byte for byte. The repair
+stage after routing (flow/route_repair.mk) splits the clock leaves over the slew target, clocks the
+event queues and the latest registers from higher up the tree, buffers the SRAM inputs over an
+antenna ratio and one constant net over the slew limit, repairs setup with a 0.3 ns margin and
+routes every signal net anew. It ran at commit ca8233b and, after a stop in its last step, was
+resumed from its checkpoint at e9ef29d; fill, finish and sign-off followed by make. Sign-off 6
+(runs/signoff_6.rst) passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence,
+the RTL match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush,
+trace, four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one
+antenna net, and the clock-pin slew at tt (277 ps on early leaves that the stage made smaller);
+the own clock check at ss misses by 6 ps of insertion and 0.04 ns of skew. The backoff ECO now
+routes and completes its antenna rounds on the route_repair_4 base, with 364 cells added against
+the goal of 250 (runs/eco_layout_5.rst).
 
-The figures below come from runs/route_repair_4.rst and runs/signoff_5.rst (commit f9aa30d) unless
-a row says otherwise.
+The figures below come from runs/route_repair_5.rst and runs/signoff_6.rst unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -41,27 +41,27 @@ a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.413 ns in func (466 of 18,433 endpoints, -35.4 ns in all); tt, ff and shift meet | signoff_5 |
-| hold, every corner and mode | >= 0 | +0.049 ns | signoff_5 |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.868 ns (own check, extracted); 1.376 ns at ff; route_6 read 3.509 ns | signoff_5 |
-| engine clock skew, ss | <= 0.6 ns | 0.916 ns (own check); 0.284 ns at ff; sign-off's port skew passes (0.269 ns) | signoff_5 |
-| clock slew at register clock pins, tt | <= 150 ps | 141.25 ps, none over | signoff_5 |
-| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.820 ns on route_6 (ss, extracted, flow/scripts/retry_timing.tcl); not measured on route_repair_4 | signoff_4 |
-| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,156 placed besides fill and taps, 6,759 of them antenna diodes | route_6 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.230 ns in func (182 of 18,433 endpoints, -11.9 ns in all); tt, ff and shift meet | signoff_6 |
+| hold, every corner and mode | >= 0 | +0.113 ns | signoff_6 |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.506 ns (own check, extracted); 1.30 ns at ff | signoff_6 |
+| engine clock skew, ss | <= 0.6 ns | 0.640 ns (own check); 0.247 ns at ff; sign-off's port skew passes (0.256 ns) | signoff_6 |
+| clock slew at register clock pins, tt | <= 150 ps | 277.25 ps, 86 of 8,027 pins over | signoff_6 |
+| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.974 ns (ss, sign-off's extraction, flow/scripts/retry_timing.tcl) | signoff_6 |
+| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,413 placed besides fill and taps | signoff_6 |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_4, signoff_5 |
-| antennas | none | 1 net on met1 into a clock gate (ratio 750.69 against 400) | signoff_5 |
-| slew and capacitance limits | none over | 3 pins over slew at ss, none over capacitance | signoff_5 |
-| power on the workload, static IR drop at ss | <= 3% per rail | 109.7 mW, 0.06% drop | signoff_5 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_5, signoff_6 |
+| antennas | none | 1 net on met2 into a clock gate (ratio 422.33 against 400) | signoff_6 |
+| slew and capacitance limits | none over | none over | signoff_6 |
+| power on the workload, static IR drop at ss | <= 3% per rail | 109.2 mW, 0.06% drop | signoff_6 |
 | table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_4, +test=workload |
 | sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_4, +test=workload |
-| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_4 |
-| gate-level runs, equivalence, RTL match | pass | pass | signoff_4 |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_4 |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_5 |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match commit dbdf99b | signoff_5, trace_1 |
+| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_6 |
+| gate-level runs, equivalence, RTL match | pass | pass | signoff_6 |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_6 |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_6 |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match commit dbdf99b | signoff_6, trace_1 |
 | protocol models | no error | three searches clean, each under a minute | make model |
 
 ### ECO revision (backoff)
@@ -72,9 +72,9 @@ a row says otherwise.
 | BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | trace_1 |
 | bench, coverage, mutants | as the base | 12/12 and both backoff runs, lines 97.2%, branches 92.6%, mutants 28 of 30 and 18 of 20 | eco_rtl_1 |
 | new registers | one | one (BACKOFF) | eco_rtl_1 |
-| cells added plus moved | <= 250 | 234 added, 0 moved before antenna repair; 141 diodes more in the first antenna round | eco_layout_4 |
+| cells added plus moved | <= 250 | 364 added (234 of the change, 130 diodes of the antenna rounds), 0 moved, on the route_repair_4 base | eco_layout_5 |
 | new path from TIMEOUT into the deadline | >= 0 | +0.751 ns at ss, global-route estimate | eco_layout_2 |
-| routed layout and sign-off | SIGNOFF PASS | not reached: routes clean with every signal net routed anew, then the antenna round stops at DRT-0352 | eco_layout_3, eco_layout_4 |
+| routed layout and sign-off | SIGNOFF PASS | routed clean with every signal net routed anew and three antenna rounds, 1 antenna net left, on the route_repair_4 base; not on the route_repair_5 base; not signed off | eco_layout_5 |
 
 ## Layout of the repository
 
@@ -136,23 +136,21 @@ about two and a half hours to GDS and 34 minutes of sign-off (runs/route_6.rst).
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Setup at ss misses by 0.41 ns in the table's loop, from an event queue into the table's result
-  (466 endpoints). Repair after routing in the functional mode, with every net routed anew, took
-  it from -0.923 ns, and three approaches are on record: the closure changes of runs/route_6.rst,
-  the repair after routing (runs/route_repair_3.rst) and the earlier clock for the event queues
-  (runs/route_repair_4.rst). The earlier clock did not arrive earlier, since the tree's small delay
-  buffer above each new leaf drives one more clkbuf_16.
-- The own clock check at ss: the clock leaf split of the same stage left clock gates and delay
-  buffers driving two leaf buffers far apart (3.868 ns of insertion, 0.916 ns of skew), and four
-  old leaf buffers drive nothing (runs/signoff_5.rst). Each copy belongs beside the buffer it
-  copies.
-- Slew at ss on one net in u_table/source[0].u_update (3 pins) that repair left as it was, and one
-  antenna net on met1 into a clock gate.
-- The layout ECO: its antenna round after the full route stops at DRT-0352, and its diodes would
-  take the cell count over 250 (runs/eco_layout_4.rst). Then its sign-off, the hand-off views of
-  the ECO revision and the release.
-- runs/signoff.csv still holds the setup figure of sign-off 4, so sign-off's record check fails
-  until a whole run with `SIGNOFF_ARGS=--record`.
+- Setup at ss misses by 0.230 ns in the table's loop, from an event queue into a channel record
+  (182 endpoints). Three approaches are on record: the closure changes of runs/route_6.rst
+  (-0.923 ns), repair after routing with every net routed anew (runs/route_repair_3.rst and
+  route_repair_4.rst, -0.465 and -0.413 ns) and the clock edits chosen by a trial, with a setup
+  margin (runs/route_repair_5.rst, -0.230 ns). What is left is mostly wire: 6.93 ns of the worst
+  path's 11.49 ns sit in 13 buffers of the loop's long nets (runs/signoff_6.rst).
+- The clock-pin slew at tt (277 ps on early leaves made clkbuf_4) and the own clock check at ss
+  (3.506 ns of insertion, 0.640 ns of skew). The stage now keeps a larger cell on an early leaf
+  whose sinks' slew passes the split threshold, and moves clock gates above late registers;
+  neither change has a routed run yet.
+- One antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
+  (runs/route_repair_5.rst).
+- The layout ECO adds 364 cells against 250, the diodes of its antenna rounds after a full
+  reroute; it has not run on the route_repair_5 base. Then its sign-off, the hand-off views of the
+  ECO revision and the release.
 
 The views of the base revision were built from the route_6 layout (runs/views_2.rst), not from
-the route_repair_4 layout.
+the route_repair_5 layout.
