@@ -307,8 +307,14 @@ for {set i 0} {$i < 16} {incr i} {
 }
 
 # Cells of the mapped logic
+# Brackets in an instance name are escaped, as in the base's own names (u_table/source\[3\]...).
+# Unescaped, as in eco_backoff/select.bits[14].select, the extraction's names of their pins did
+# not match the netlist's, and sign-off found 69 nets with no or partial parasitics
+# (runs/eco_signoff_1.rst).
 foreach {- master name body} [regexp -all -inline {\m(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_backoff/[string trimleft $name \\]"]
+  set inst_name [string trimleft $name \\]
+  regsub -all {([][])} $inst_name {\\\1} inst_name
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_backoff/$inst_name"]
   if {$inst eq "NULL"} {
     error "layout eco: cannot create $master $name"
   }
