@@ -53,7 +53,7 @@ signoff-eco-command: STEP = signoff run signoff/swr_engine_eco.toml -j $(SIGNOFF
 signoff-eco-xprop: STEP = RTL_DIR=$(ECO_BUILD)/rtl OUT_DIR=build/xprop_eco tests/xprop/run.sh
 signoff-eco-trace: STEP = tests/eco/run_trace.sh $(ECO_TRACE_TESTS)
 signoff-eco-scan: STEP = OUT_DIR=$(SIGNOFF_OWN)/eco-scan tests/scan/run_flush.sh $(ECO_FINAL_ODB)
-signoff-eco-floorplan: STEP = ODB=$(ECO_FINAL_ODB) openroad -no_splash -exit -threads 1 tests/floorplan/check_floorplan.tcl
+signoff-eco-floorplan: STEP = ODB=$(ECO_FINAL_ODB) SYNTH_STAT=$(FLOW_WORK)/reports/sky130hd/swr_engine/base/synth_stat.txt openroad -no_splash -exit -threads 1 tests/floorplan/check_floorplan.tcl
 
 $(addprefix signoff-,$(ECO_CLOCK_STEPS)): signoff-eco-command
 $(addprefix signoff-,$(ECO_CLOCK_STEPS)): CORNER = $(word 4,$(subst -, ,$@))

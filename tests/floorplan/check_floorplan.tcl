@@ -64,7 +64,13 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set stat_file [file join [file dirname $odb_file] ../../../../reports/sky130hd/swr_engine/base/synth_stat.txt]
+# The synthesis report beside the database's build folder, or SYNTH_STAT: the layout ECO's folder
+# holds none, and its floorplan is the base's
+if {[info exists ::env(SYNTH_STAT)]} {
+  set stat_file $::env(SYNTH_STAT)
+} else {
+  set stat_file [file join [file dirname $odb_file] ../../../../reports/sky130hd/swr_engine/base/synth_stat.txt]
+}
 set stat [open $stat_file]
 regexp {Chip area for top module '\\swr_engine': ([\d.]+)} [read $stat] -> synth_area
 close $stat
