@@ -49,14 +49,14 @@ final report and the GDS followed.
      - 234
    * - diodes of the antenna rounds
      - 130
-   * - cells added in all, cells moved
-     - 364, 0 (goal: added plus moved at most 250)
+   * - cells in the database beyond the base's, cells moved
+     - 364, 0 (sign-off counts 234 added: runs/eco_signoff_1.rst)
    * - antenna nets over a ratio in the flow's check
      - 1
    * - router violations
      - 0
 
-The DRT-0352 stop is cured. The cell goal is missed by the diodes: every rerouted net can break a
-rule anew, and a route that keeps the old wires has stopped short of clean on this layout in every
-form tried (changed nets, a 60 um window, runs/eco_layout_2.rst and eco_layout_3.rst). This base
-is not the closing one; the ECO is to run again on the base that sign-off passes.
+The DRT-0352 stop is cured. The script counted the diodes as added cells (364 against the goal of
+250); sign-off, which owns that goal, counts 234 added and none moved and passes it
+(runs/eco_signoff_1.rst). This base is not the closing one; the ECO is to run again on the base
+that sign-off passes.

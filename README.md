@@ -29,8 +29,10 @@ the RTL match, gate-level runs, crossings, structure, coverage and mutants, and 
 trace, four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one
 antenna net, and the clock-pin slew at tt (277 ps on early leaves that the stage made smaller);
 the own clock check at ss misses by 6 ps of insertion and 0.04 ns of skew. The backoff ECO now
-routes and completes its antenna rounds on the route_repair_4 base, with 364 cells added against
-the goal of 250 (runs/eco_layout_5.rst).
+routes and completes its antenna rounds on the route_repair_4 base; its first sign-off run there
+(runs/eco_signoff_1.rst) passes the frozen and cell-count checks (234 added against 250) and fails
+on the new TIMEOUT path (-2.6 ns), on nets whose cell names the script left unescaped, and on one
+antenna net.
 
 The figures below come from runs/route_repair_5.rst and runs/signoff_6.rst unless a row says
 otherwise.
@@ -72,9 +74,9 @@ otherwise.
 | BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | trace_1 |
 | bench, coverage, mutants | as the base | 12/12 and both backoff runs, lines 97.2%, branches 92.6%, mutants 28 of 30 and 18 of 20 | eco_rtl_1 |
 | new registers | one | one (BACKOFF) | eco_rtl_1 |
-| cells added plus moved | <= 250 | 364 added (234 of the change, 130 diodes of the antenna rounds), 0 moved, on the route_repair_4 base | eco_layout_5 |
-| new path from TIMEOUT into the deadline | >= 0 | +0.751 ns at ss, global-route estimate | eco_layout_2 |
-| routed layout and sign-off | SIGNOFF PASS | routed clean with every signal net routed anew and three antenna rounds, 1 antenna net left, on the route_repair_4 base; not on the route_repair_5 base; not signed off | eco_layout_5 |
+| cells added plus moved | <= 250 | 234 added, 0 moved, as sign-off counts them (the antenna rounds' 130 diodes are not counted), on the route_repair_4 base | eco_signoff_1 |
+| new path from TIMEOUT into the deadline | >= 0 | -2.609 ns at ss in sign-off on the route_repair_4 base, with 69 nets' parasitics partial; -1.295 ns in the script's own repair on the route_repair_5 base (placement estimate); eco_layout_2 had read +0.751 ns at global route | eco_signoff_1 |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the route_repair_4 base: frozen, goals, DRC, LVS, routing, equivalence pass; antenna (1 net), parasitics, power, IR, slack, electrical and record fail | eco_signoff_1 |
 
 ## Layout of the repository
 
@@ -148,9 +150,11 @@ The open items are in signoff/pending, with the run that measured each:
   neither change has a routed run yet.
 - One antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
   (runs/route_repair_5.rst).
-- The layout ECO adds 364 cells against 250, the diodes of its antenna rounds after a full
-  reroute; it has not run on the route_repair_5 base. Then its sign-off, the hand-off views of the
-  ECO revision and the release.
+- The layout ECO's new TIMEOUT path misses by 1.3 to 2.6 ns: the backoff logic takes 9.66 ns
+  between u_regs/timeout and the deadline select, with weak cells on long nets
+  (runs/eco_signoff_1.rst). Its logic needs a shallower form, or a timing report that shows why a
+  further register cannot be avoided. Then the ECO on the closing base, its sign-off, the hand-off
+  views of the ECO revision and the release.
 
 The views of the base revision were built from the route_6 layout (runs/views_2.rst), not from
 the route_repair_5 layout.
