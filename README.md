@@ -156,5 +156,5 @@ The open items are in signoff/pending, with the run that measured each:
   further register cannot be avoided. Then the ECO on the closing base, its sign-off, the hand-off
   views of the ECO revision and the release.
 
-The views of the base revision were built from the route_6 layout (runs/views_2.rst), not from
-the route_repair_5 layout.
+The views of the base revision were built from the route_repair_5 layout (runs/views_3.rst), which
+sign-off has not passed; the ECO revision has no views yet.
