@@ -145,9 +145,10 @@ The open items are in signoff/pending, with the run that measured each:
   margin (runs/route_repair_5.rst, -0.230 ns). What is left is mostly wire: 6.93 ns of the worst
   path's 11.49 ns sit in 13 buffers of the loop's long nets (runs/signoff_6.rst).
 - The clock-pin slew at tt (277 ps on early leaves made clkbuf_4) and the own clock check at ss
-  (3.506 ns of insertion, 0.640 ns of skew). The stage now keeps a larger cell on an early leaf
-  whose sinks' slew passes the split threshold, and moves clock gates above late registers;
-  neither change has a routed run yet.
+  (3.506 ns of insertion, 0.640 ns of skew). A third run that moved clock gates above late
+  registers and guarded the smaller cells by the stage's slew estimate read 3.511 ns, 0.634 ns and
+  177 pins over the slew at tt (runs/route_repair_6.rst): the gate's floor is read at its own clock
+  pin rather than its registers, and the estimate reads the new leaves' slew far too low.
 - One antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
   (runs/route_repair_5.rst).
 - The layout ECO's new TIMEOUT path misses by 1.3 to 2.6 ns: the backoff logic takes 9.66 ns
