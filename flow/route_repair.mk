@@ -45,9 +45,13 @@ export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 1
 # that a new leaf takes beyond the old leaf's, as the trial measured it; the new leaves' cell and
 # their most registers each (runs/route_repair_5.rst)
 export ROUTE_REPAIR_EARLY_LAUNCH ?= u_table/u_arb/queue*out_data*
-# Registers, and clock gates above registers, later than this (ns at ss) get an earlier clock too (0
-# for none). At 3.45 the route_repair_5 layout read 3.506 ns of insertion (runs/route_repair_5.rst).
-export ROUTE_REPAIR_EARLY_LATE ?= 3.40
+# Registers later than this (ns at ss) get an earlier clock too (0 for none). With GATES = 1 a clock
+# gate above such a register joins them; with SLEW above 0 a new leaf keeps a larger cell where the
+# slew at its sinks passes it (ns at ss). 3.40 with both on (runs/route_repair_6.rst) came out worse
+# than 3.45 with both off (runs/route_repair_5.rst), the layout of record.
+export ROUTE_REPAIR_EARLY_LATE ?= 3.45
+export ROUTE_REPAIR_EARLY_GATES ?= 0
+export ROUTE_REPAIR_EARLY_SLEW ?= 0
 export ROUTE_REPAIR_EARLY_MARGIN ?= 0.0
 export ROUTE_REPAIR_EARLY_EXTRA ?= 0.1
 export ROUTE_REPAIR_EARLY_LEAF ?= sky130_fd_sc_hd__clkbuf_16

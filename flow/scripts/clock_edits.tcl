@@ -226,6 +226,10 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
 # ancestor above the floor, since the walk up the tree stops at the gate (runs/route_repair_5.rst). Once the new leaves stand, `refresh` renews the parasitics, and a new
 # leaf whose earliest register comes before the floor takes the next smaller clkbuf, for up to two
 # rounds: in the trial the selection's estimate was up to 0.12 ns late.
+# With ::route_repair_early_gates 0 clock gates never join, and with `slew_limit` 0 the slew guard
+# is off: both are off by default, since with them on (runs/route_repair_6.rst) the layout was
+# worse than without (runs/route_repair_5.rst).
+set ::route_repair_early_gates 0
 proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks slew_limit refresh} {
   set block [ord::get_db_block]
   set db_master [[ord::get_db] findMaster $leaf_master]
@@ -252,6 +256,7 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
     if {![string match $pattern [$inst getName]]} {
       if {$late <= 0} continue
       if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        if {!$::route_repair_early_gates} continue
         # A clock gate moves with its whole leaf when a register below it is late
         set arrival [route_repair_below [[$inst findITerm GCLK] getNet] 3 max]
       } else {
@@ -358,7 +363,9 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
   set larger [dict create sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
   set done [dict create]
-  for {set round 1} {$round <= 3} {incr round} {
+  # Two rounds without the guard, as on route_repair_5; a third for the guard to give a cell back
+  set rounds [expr {$slew_limit > 0 ? 3 : 2}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     $refresh
     set resized 0
     foreach name $added {
@@ -373,7 +380,7 @@ proc route_repair_early_launch {pattern late margin extra leaf_master max_sinks 
         }
       }
       set master [[$inst getMaster] getName]
-      if {$slew > $slew_limit && [dict exists $larger $master] && $master ne $leaf_master} {
+      if {$slew_limit > 0 && $slew > $slew_limit && [dict exists $larger $master] && $master ne $leaf_master} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
         puts "route repair: $name at [format %.3f $slew] ns of slew takes [dict get $larger $master] back"
         dict set done $name 1

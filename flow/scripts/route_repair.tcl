@@ -139,6 +139,7 @@ if {!$resume} {
 
 # Clock leaves over the slew target, and an earlier clock for the event queues
 source $scripts/clock_edits.tcl
+set ::route_repair_early_gates $::env(ROUTE_REPAIR_EARLY_GATES)
 
 # Parasitics after odb edits
 # Repair refuses a timer that holds nets with stale parasitics (EST-0104). Global routing takes the
@@ -206,7 +207,7 @@ if {!$resume} {
       lassign [route_repair_early_launch $::env(ROUTE_REPAIR_EARLY_LAUNCH) $::env(ROUTE_REPAIR_EARLY_LATE) \
         $::env(ROUTE_REPAIR_EARLY_MARGIN) \
         $::env(ROUTE_REPAIR_EARLY_EXTRA) $::env(ROUTE_REPAIR_EARLY_LEAF) $::env(ROUTE_REPAIR_EARLY_MAX_SINKS) \
-        $::env(ROUTE_REPAIR_CLOCK_SLEW) route_repair_refresh] \
+        $::env(ROUTE_REPAIR_EARLY_SLEW) route_repair_refresh] \
         early_leaves early_removed
     }
   }
