@@ -133,6 +133,9 @@ Not checked
 
 * The new path from the ``now`` and ``timeout`` flops through the capped sums and the mux4 select
   into the deadline missed setup by 0.70 ns at ss on global-route estimates in the first layout
-  ECO (runs/eco_layout_1.rst). Its closure is open.
-* The first layout ECO did not get through detailed routing (runs/eco_layout_1.rst), so no routed
-  ECO layout had been signed off when this was written. ``make signoff`` now builds and judges it.
+  ECO (runs/eco_layout_1.rst), and by 2.609 ns in the first sign-off of a routed ECO layout, on the
+  route_repair_4 base (runs/eco_signoff_1.rst), where 69 nets lacked full parasitics. Its closure
+  is open.
+* The routed ECO layout has been signed off on no base yet: runs/eco_signoff_1.rst failed on the
+  new path, those parasitics, one antenna net and the record. Sign-off counts 234 cells added and
+  none moved there, within the goal of 250; the diodes of the antenna rounds are not counted.

@@ -23,7 +23,10 @@ stage after routing (flow/route_repair.mk) splits the clock leaves over the slew
 event queues and the latest registers from higher up the tree, buffers the SRAM inputs over an
 antenna ratio and one constant net over the slew limit, repairs setup with a 0.3 ns margin and
 routes every signal net anew. It ran at commit ca8233b and, after a stop in its last step, was
-resumed from its checkpoint at e9ef29d; fill, finish and sign-off followed by make. Sign-off 6
+resumed from its checkpoint at e9ef29d; fill, finish and sign-off followed by make. Two later
+changes made a worse layout (runs/route_repair_6.rst) and are off by default since commit aaea71b,
+so the stage's defaults are again those of this run; no clean build has been made at that
+commit. Sign-off 6
 (runs/signoff_6.rst) passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence,
 the RTL match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush,
 trace, four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one
