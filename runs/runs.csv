@@ -51,3 +51,4 @@ signoff_6,sign-off,-0.230,-11.9,0.113,,0,712337,82413,route_repair_5 layout: sle
 eco_layout_5,layout ECO,,,,,0,,,route_repair_4 base: jumpers stopped at DRT-1231 on 21 pins; without them clean in 3462 s and three antenna rounds (130 diodes) complete; 1 antenna net; sign-off counts 234 cells added
 eco_signoff_1,sign-off,-2.609,-502.1,0.045,,0,715820,82766,ECO on the route_repair_4 base at 1ba4aa1: frozen and cell goal (234) pass; 69 nets with partial parasitics from unescaped cell names; new TIMEOUT path -2.6 ns; 1 antenna net
 route_repair_6,repair after routing,-0.387,-22.049,0.072,,0,,,8c8582e: clock gates and registers over 3.40 ns on the earlier clock; slew guard at estimates; own clock 3.511 and 0.634 ns; --only clocks: 268.36 ps at tt with 177 pins over; not signed off in full
+eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,route_repair_5 base at 2e42a57: 233 cells added; clean full route 3166 s; antenna rounds 116/11/1 diodes, 1 net left; partial sign-off: frozen, parasitics and power pass, new TIMEOUT path -2.05 ns, 185 slew pins

@@ -35,7 +35,8 @@ the own clock check at ss misses by 6 ps of insertion and 0.04 ns of skew. The b
 routes and completes its antenna rounds on the route_repair_4 base; its first sign-off run there
 (runs/eco_signoff_1.rst) passes the frozen and cell-count checks (234 added against 250) and fails
 on the new TIMEOUT path (-2.6 ns), on nets whose cell names the script left unescaped, and on one
-antenna net.
+antenna net. On the route_repair_5 base, with the names escaped, a partial sign-off passes frozen,
+parasitics and power and still misses the new path by 2.05 ns (runs/eco_layout_6.rst).
 
 The figures below come from runs/route_repair_5.rst and runs/signoff_6.rst unless a row says
 otherwise.
@@ -79,7 +80,7 @@ otherwise.
 | new registers | one | one (BACKOFF) | eco_rtl_1 |
 | cells added plus moved | <= 250 | 234 added, 0 moved, as sign-off counts them (the antenna rounds' 130 diodes are not counted), on the route_repair_4 base | eco_signoff_1 |
 | new path from TIMEOUT into the deadline | >= 0 | -2.609 ns at ss in sign-off on the route_repair_4 base, with 69 nets' parasitics partial; -1.295 ns in the script's own repair on the route_repair_5 base (placement estimate); eco_layout_2 had read +0.751 ns at global route | eco_signoff_1 |
-| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the route_repair_4 base: frozen, goals, DRC, LVS, routing, equivalence pass; antenna (1 net), parasitics, power, IR, slack, electrical and record fail | eco_signoff_1 |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the route_repair_4 base (frozen, goals, DRC, LVS, routing, equivalence pass); on the route_repair_5 base a partial run passes frozen, parasitics and power and fails the new path (-2.051 ns), slew (185 pins) and one antenna net | eco_signoff_1, eco_layout_6 |
 
 ## Layout of the repository
 
