@@ -11,7 +11,7 @@ resume is not shown to give the same database.
 
 What changed from runs/route_repair_4.rst, each from a finding there or in sign-off 5:
 
-- The clock edits live in flow/scripts/clock_edits.tcl, shared with the trial below.
+- The clock edits live in flow/scripts/clock_edits.tcl, which the trial below uses too.
 - A split leaf's copy stands halfway from its driver to the far half's middle, the driver stays
   where the tree put it, and on leaves without an SRAM clock pin both take the next smaller
   clkbuf (sign-off 5: a clock gate drove two clkbuf_16 up to 300 um apart, 3.868 ns of insertion).
@@ -111,7 +111,7 @@ What the runs showed:
   took the latest register to 3.485 ns, but on a leaf with an SRAM clock pin two clkbuf_8 left
   that pin at 0.345 ns, where two clkbuf_16 gave 0.224 ns. The stage halves leaves without an
   SRAM and keeps full size where an SRAM clock pin hangs.
-- Shared early leaves on the strongest net above the floor took the latest queue register from
+- Early leaves in common, on the strongest net above the floor took the latest queue register from
   3.472 to about 3.19 ns at placement parasitics. On the worst path of a run with extracted
   parasitics and margin 0 (as Q3, without the late registers and the smaller cells; -0.507 ns)
   the queue register's clock came at 2.954 ns, beside the record's 2.880 ns, and what is left is
