@@ -33,13 +33,16 @@ BACKOFF is the only new register. The sweep already registers now + T every cycl
 and ``timeout`` flops. The two new sums come from the same flops but stay combinational, so they
 take now of the event's cycle where the registered sum holds now of the cycle before. The caps are
 a few OR gates on the shifted T, because 2T passes 4095 exactly when T[11] is set and 4T when T[11]
-or T[10] is.
+or T[10] is. In the layout ECO each sum is a Sklansky prefix adder of kit cells
+(eco/scripts/backoff_add.sv, from eco/scripts/gen_prefix_add.py), since ABC maps the RTL sum to a
+carry chain twelve cells deep.
 
 In the update, ``deadline_timer`` is now + T with BACKOFF clear, and otherwise the doubled sum when
 the record's retry count is 0 and the quadrupled one when it is 1 or more. A resend leaves the
 count one higher, so this is the select by the new count without waiting for the increment. The
-retry count comes from the timer copy's own read of its queue head, which settles early in the
-cycle. Every renewing branch of a timer event takes ``deadline_timer``, the one with nothing to
+retry count comes from the timer copy's own read of the record, which settles late in the cycle:
+9.46 ns after the edge at ss on the routed route_repair_5 base (runs/eco_layout_7.rst). The layout
+therefore puts the retry test on the second-stage select of each mux4 and BACKOFF on the first. Every renewing branch of a timer event takes ``deadline_timer``, the one with nothing to
 resend included, so the late part of the cycle is unchanged. The existing select between a renewed
 and a kept deadline, which waits on the expiry, room and resend tests, only gets another data
 input. Had the nothing-to-resend branch kept now + T, that choice would have needed a new mux level

@@ -373,12 +373,26 @@ source $flow_scripts/supply_connect.tcl
 # Rough places for the new cells
 # Each new cell starts at the centre of the old pins it reaches and then moves, a few times over,
 # to the mean of all its neighbours. Repair reads these places, and the legal ones come later.
+# The TIMEOUT flops stand about 280 um from now, deadline_next and the timer copy on the base of
+# record, and their pins are left out of the centres: anchored to them, the sums' cells spread
+# along that distance, and repair put three wire buffers into their carry path
+# (runs/eco_layout_6.rst). The sums then sit by now and the select, and each TIMEOUT bit makes
+# the long way once. A cell that reaches only TIMEOUT starts at the centre of the now flops.
+set far_nets {}
+set now_points {}
+for {set i 0} {$i < 16} {incr i} {
+  if {$i < 12 && ![env_var_equals ECO_NEAR_TIMEOUT 1]} {
+    lappend far_nets [dict get $port_nets "timeout\[$i\]"]
+  }
+  lassign [[[dict get $registers "u_sweep/now\\\[$i\\\]"] findITerm Q] getAvgXY] ok x y
+  lappend now_points [list $x $y]
+}
 set position [dict create]
 foreach inst $added {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $far_nets} continue
     foreach other [$net getITerms] {
       if {[dict exists $start_cells [[$other getInst] getName]]} {
         lassign [$other getAvgXY] ok x y
@@ -389,7 +403,7 @@ foreach inst $added {
     }
   }
   if {![llength $points]} {
-    set points [list $flop_target]
+    set points [expr {$inst eq $flop ? [list $flop_target] : $now_points}]
   }
   set sx 0
   set sy 0
@@ -442,7 +456,13 @@ foreach {signal net} $port_nets {
     lappend free_nets $net
   }
 }
-eco_step "repair" {
+# The repair runs twice: on placement estimates at the rough places, and again on global-route
+# estimates once the cells stand at their legal places and are routed (ECO_REPAIR_ROUNDS, 2 by
+# default). On the route_repair_5 base the first alone left 185 slew pins at ss on the new cells
+# after routing (runs/eco_layout_6.rst).
+set repair_estimate placement
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 1.5}]
+set repair_script {
   set held_nets {}
   set free_insts [dict create]
   foreach net [$block getNets] {
@@ -469,7 +489,7 @@ eco_step "repair" {
       lappend held_insts $inst
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics -$repair_estimate
   repair_design
   repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   foreach net $held_nets {
@@ -488,7 +508,12 @@ eco_step "repair" {
       lappend held_insts $inst
     }
   }
-  repair_timing -setup -sequence sizeup
+  # Setup repair aims 1.5 ns past zero (ECO_SETUP_MARGIN): sign-off read the new path 0.42 ns
+  # worse than global-route estimates on the route_repair_5 base (runs/eco_layout_6.rst), and the
+  # detailed route takes its own share. Only the new cells can grow, so the margin costs no cells:
+  # at global route a margin of 0.8 left +0.282 ns on the new paths and 1.5 left +0.890, with 237
+  # cells added either way (runs/eco_layout_7.rst).
+  repair_timing -setup -sequence sizeup -setup_margin $setup_margin
   foreach inst $held_insts {
     $inst setDoNotTouch 0
   }
@@ -502,6 +527,7 @@ eco_step "repair" {
   }
   puts "layout eco: $restored start cells given their master back after repair"
 }
+eco_step "repair" $repair_script
 
 # Added and resized cells
 set added {}
@@ -556,8 +582,10 @@ foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 set fills_removed 0
+set to_place [concat $added $resized]
+set place_script {
 set legal_moves {}
-foreach inst [concat $added $resized] {
+foreach inst $to_place {
   set width [[$inst getMaster] getWidth]
   if {[dict exists $position [$inst getName]]} {
     lassign [dict get $position [$inst getName]] x y
@@ -608,6 +636,8 @@ foreach inst [concat $added $resized] {
 }
 puts "layout eco: $fills_removed fill cells removed, largest move from the rough place\
   [lindex [lsort -real -decreasing $legal_moves] 0] um"
+}
+eval $place_script
 # The base already holds a few tie cells against a neighbour, so the check reads no tie padding.
 # Fill goes back after routing, so that antenna repair finds room for its diodes.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -626,6 +656,79 @@ foreach name [dict keys $touched_nets] {
 }
 eco_step "global_route -end_incremental" {
   global_route -end_incremental -congestion_report_file $reports/congestion_layout_eco.rpt
+}
+
+# Second repair round, on global-route estimates at the legal places
+# Cells that it adds or resizes take the nearest free run as before; a resized cell's old site goes
+# back to the runs. Start cells keep their masters and places as in the first round.
+set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 2}]
+if {$repair_rounds >= 2} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      dict set masters_before [$inst getName] [$inst getMaster]
+    }
+  }
+  estimate_parasitics -global_routing
+  eco_step "global_route -start_incremental" {
+    global_route -start_incremental
+  }
+  set repair_estimate global_routing
+  eco_step "repair on global routes" $repair_script
+  set to_place {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} continue
+    if {![dict exists $masters_before $name]} {
+      lappend to_place $inst
+    } elseif {[dict get $masters_before $name] ne [$inst getMaster]} {
+      lappend to_place $inst
+      set row_y [[$inst getBBox] yMin]
+      set x0 [lindex [$inst getLocation] 0]
+      set x1 [expr {$x0 + [[dict get $masters_before $name] getWidth]}]
+      if {[dict exists $runs $row_y]} {
+        dict set runs $row_y [concat [dict get $runs $row_y] [list [list $x0 $x1 {}]]]
+      } else {
+        dict set runs $row_y [list [list $x0 $x1 {}]]
+      }
+    }
+  }
+  foreach inst $to_place {
+    dict unset position [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  puts "layout eco: second round places [llength $to_place] new or resized cells"
+  eval $place_script
+  check_placement -verbose
+  source $flow_scripts/supply_connect.tcl
+  foreach inst $to_place {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+  eco_step "global_route -end_incremental" {
+    global_route -end_incremental
+  }
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      lappend added $inst
+    } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
 }
 
 # Change report
@@ -667,6 +770,15 @@ puts "layout eco: [llength $added] cells added, [llength $moved] moved, [llength
 estimate_parasitics -global_routing
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_backoff/*]] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/layout_eco_setup.rpt
+# The late retry count's path through the selects' S1 pins
+set select_pins {}
+foreach pin [get_pins -of_objects [get_cells eco_backoff/*]] {
+  if {[get_property $pin lib_pin_name] eq "S1"} {
+    lappend select_pins $pin
+  }
+}
+report_checks -path_delay max -through $select_pins -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  >> $reports/layout_eco_setup.rpt
 report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_backoff/*]] -digits 3 \
   > $reports/layout_eco_hold.rpt
 report_checks -path_delay min -to [get_pins {u_regs/backoff$_DFFE_PN0P_/SCD}] -digits 3 >> $reports/layout_eco_hold.rpt

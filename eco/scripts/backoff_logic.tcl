@@ -2,7 +2,7 @@
 yosys -import
 read_liberty -lib $::env(ECO_LIBERTY)
 set sources [file dirname [file normalize [info script]]]
-read_slang --keep-hierarchy $sources/backoff_ctrl.sv $sources/backoff_sums.sv $sources/backoff_select.sv $sources/backoff_logic.sv
+read_slang --keep-hierarchy $sources/backoff_ctrl.sv $sources/backoff_add.sv $sources/backoff_sums.sv $sources/backoff_select.sv $sources/backoff_logic.sv
 synth -top backoff_logic
 
 set dont_use {}

@@ -1,6 +1,8 @@
 // Deadline of a timer expiry in the timer copy of the update
 // One kit mux4 a bit takes BACKOFF and the retry test as its selects, which keeps the late retry
-// count to a single cell level and the select to 16 cells.
+// count to a single cell level and the select to 16 cells. The retry test drives S1, the select of
+// the mux4's second stage: at ss it reaches X in 0.89 ns where S0 takes 1.29 (mux4_2, 0.2 ns in,
+// 20 fF out). The retry count settles late, after the table's read of the record.
 module backoff_select (
   input  logic        backoff,
   input  logic [3:0]  retry,
@@ -17,11 +19,11 @@ module backoff_select (
   for (genvar i = 0; i < 16; i++) begin : bits
     sky130_fd_sc_hd__mux4_1 select (
       .A0(deadline_next[i]),
-      .A1(deadline_next[i]),
-      .A2(deadline_quad[i]),
+      .A1(deadline_quad[i]),
+      .A2(deadline_next[i]),
       .A3(deadline_double[i]),
-      .S0(first_retry),
-      .S1(backoff),
+      .S0(backoff),
+      .S1(first_retry),
       .X (deadline_timer[i])
     );
   end

@@ -13,7 +13,9 @@ module backoff_sums (
   assign timeout_ticks = (timeout == 12'd0) ? 12'd1 : timeout;
   assign timeout_double = timeout_ticks[11] ? 12'hFFF : {timeout_ticks[10:0], 1'b0};
   assign timeout_quad = (timeout_ticks[11:10] != 2'd0) ? 12'hFFF : {timeout_ticks[9:0], 2'b00};
-  assign deadline_double = now + 16'(timeout_double);
-  assign deadline_quad = now + 16'(timeout_quad);
+  // The sums are the same as now + 16'(timeout_double) and now + 16'(timeout_quad) in the
+  // patched swr_sweep.sv, as prefix adders of kit cells (eco/scripts/gen_prefix_add.py).
+  backoff_add add_double (.a(now), .b(timeout_double), .sum(deadline_double));
+  backoff_add add_quad (.a(now), .b(timeout_quad), .sum(deadline_quad));
 
 endmodule
