@@ -585,6 +585,11 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
        by taking T with 0 as 1 from the sweep's existing zero test instead of a second one. On
        the route_6 layout the same logic has +0.751 ns on global-route estimates
        (runs/eco_layout_2.rst), and the extracted figure waits for a routed ECO layout.
+       Later: the path from TIMEOUT meets with +0.037 ns at ss in ECO sign-off 2, after the sums
+       became prefix adders of kit cells and the script's repair a second round with a margin
+       (runs/eco_layout_7.rst, runs/eco_signoff_2.rst). The retry count's path through the select
+       misses by 1.373 ns there and stays open; the base keeps +0.071 ns, not 1.0 ns, through
+       the timer copy's read of the retry count (runs/retry_read_1.rst).
      - setup of the new path in ``layout_eco_setup.rpt`` (``make layout-eco-grt``), then the
        setup check of ``signoff/swr_engine_eco.toml`` on the routed ECO layout
    * - E2

@@ -131,14 +131,32 @@ A full resynthesis moves far more than the limit (824 cells more on the same flo
 ``swr_regs`` for one read bit), so the ECO must add the logic of the patch to the routed base rather
 than take a new netlist.
 
-Not checked
------------
+The layout ECO on the base of record (runs/eco_layout_7.rst, sign-off in runs/eco_signoff_2.rst):
 
-* The new path from the ``now`` and ``timeout`` flops through the capped sums and the mux4 select
-  into the deadline missed setup by 0.70 ns at ss on global-route estimates in the first layout
-  ECO (runs/eco_layout_1.rst), and by 2.609 ns in the first sign-off of a routed ECO layout, on the
-  route_repair_4 base (runs/eco_signoff_1.rst), where 69 nets lacked full parasitics. Its closure
-  is open.
-* The routed ECO layout has been signed off on no base yet: runs/eco_signoff_1.rst failed on the
-  new path, those parasitics, one antenna net and the record. Sign-off counts 234 cells added and
-  none moved there, within the goal of 250; the diodes of the antenna rounds are not counted.
+=============================================== ===========================================
+Measure                                         Result
+=============================================== ===========================================
+Cells added, moved, resized, removed            237, 0, 0, 0 (207 of logic, the flop, 29
+                                                repair buffers; diodes not counted)
+Scan chain with the new flop                    chain 4, 994 registers, flushes
+Antenna nets after the script's two rounds      none (122 diodes)
+New path from TIMEOUT, setup at ss              +0.037 ns
+New path from the retry count, setup at ss      -1.373 ns
+Pins over the slew limit at ss                  96, worst 1.15 ns against 1.0
+Sign-off                                        FAIL: slack, electrical, clocks
+=============================================== ===========================================
+
+Open items
+----------
+
+* The ECO revision is not signed off. Its sign-off on the route_repair_5 base
+  (runs/eco_signoff_2.rst) passes frozen, goals (237 cells added, none moved), antennas, DRC, LVS,
+  equivalence and the function checks, and fails three checks. The retry count's path into the
+  deadline misses setup by 1.373 ns at ss: the retry count settles 9.47 ns after the edge, and
+  the retry test, its fanout and the select take 4.10 ns where about 2.7 ns are left; three
+  placements of that stretch took 4.10 to 4.94 ns (runs/eco_layout_7.rst). The path from TIMEOUT
+  meets with +0.037 ns. 96 pins exceed the 1.0 ns slew limit at ss on nets that the new logic
+  loads, and the clock-pin slew at tt is the base's.
+* A different form of the ECO that takes the retry count off the late path (the stored deadline
+  left at now + T, the sweep's expiry test adding the extra by the record's retry count) is an
+  architecture change that has not been reviewed or built.

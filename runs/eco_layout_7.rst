@@ -70,4 +70,77 @@ figure of its own. In E4, with no margin, it was the worst at -0.020 ns: from th
 Q through the zero test (nor4_2, 1.13 ns at 0.95 ns of slew), the cap, five cells of the adder
 and the mux4's data input (mux4_1, 1.61 ns).
 
-The full layout ECO with the E5' script follows below once it has run.
+The full run
+------------
+
+``make -o .../6_final.odb layout-eco`` at the script of commit 07d3429, seven threads, in the clone
+of runs/route_repair_5.rst (its checkout moved to commit d7bccde with the ECO's files of 07d3429,
+the base's final database unchanged, 818d25d4). The script repeated E5' to the global route (the
+same 237 cells and +0.890 ns). Then:
+
+- the BACKOFF flop on the leaf eng_clk_trunk_2_1_first1_0_2_out (13 registers, 21.52 um away),
+  linked between u_regs/irq_enable[2] and u_regs/irq_status[1];
+- 237 cells added, none moved, none removed: 207 of the mapped logic (59 and2, 54 xor2, 46 a21o,
+  16 mux4, 11 or2, 8 or3, 5 nor4 and 8 others), the flop and 29 repair buffers (21 in the first
+  round, 8 in the second); 816 fill cells removed;
+- the full route of every signal net in 4,663 s (66,529 violations at the first pass, 0 after
+  the 30th; a build of the base ran beside it on seven threads), two antenna rounds in 1,784 s
+  (74 nets, 116 diodes; then 6 nets, 6 diodes) and no net left over a ratio;
+- 6_final.odb SHA-256 ``61926c30``.
+
+Its sign-off is runs/eco_signoff_2.rst: the path from TIMEOUT meets with +0.037 ns at ss (it
+missed by 2.051 ns in ECO layout 6), the path from now with +1.543 ns, and the retry count's path
+misses by 1.373 ns (1.488 in ECO layout 6), with 96 pins over the slew limit of 1.0 ns at ss.
+
+.. figure:: eco_layout_7.png
+   :width: 100%
+
+   The routed GDS of this run (6_final.gds), drawn by flow/scripts/gds_picture.py: met2 red, met3
+   green, over the cells' outlines.
+
+What the retry count's path needs
+---------------------------------
+
+The retry count reaches the new logic 9.47 ns after the edge at ss, through the base's read of the
+timer copy's record (from the event queue's head register through seven buffers and four gates).
+From the select's output the base's update takes another 2.60 ns to the record's D pin, whose
+required time is 13.98 ns, and the base's last gate before the retry bit gets its input at 8.65 ns.
+So that gate, the retry test, its fanout to 16 selects and the select itself must fit in about
+2.7 ns; this run takes 4.10 ns there (details below). flow/scripts/retry_timing.tcl, which times
+the paths from the records' retry flops into the deadline flops and on which the base keeps
++2.974 ns for the ECO (target 1.0 ns, sign-off 6), reads +1.219 ns on this layout (run here with
+the ECO sign-off's extraction at ss). The failing path does not start at a retry flop: it starts
+at the timer queue's head, whose channel number selects the record, and that read settles later
+than the retry flops. The base's 1.0 ns target was measured from the wrong start. The stretch:
+the base nand4_2 at 0.91 ns of slew into the wire to the retry test (0.82 ns), the test (nor4_4,
+1.25 ns), two buffers (0.81 ns) and the mux4's S1 to X (1.22 ns into 84 fF).
+
+Two more trials on global-route estimates (four threads each, on the same base; the script
+changes are not committed). The stretch is counted from the base driver of the retry bit to the
+select's output; this run read 4.13 ns there at global route (nand4_2 0.78, nor4_4 1.28, two
+buffers 0.81 and mux4_2 1.26 ns) and 4.10 ns in sign-off.
+
+=====  ==============================================  ==========  =====  ============================
+trial  script                                          stretch     cells  note
+=====  ==============================================  ==========  =====  ============================
+E7     the retry test pinned at the retry bits'        4.37 ns     246    nand4_1 0.60, a slew buffer
+       drivers and each select at its loads                               0.53, nor4_4 0.88, five
+                                                                          buffers 1.56, mux4_2 0.81
+E6     E7 with repair_design at a 30% slew margin      4.94 ns     264    eight buffers; over the
+                                                                          250-cell goal
+=====  ==============================================  ==========  =====  ============================
+
+Pinned, the test's output crosses the 300 to 440 um between the retry bits and the timer copy's
+deadline inputs instead, and the buffers that its 16 loads need along the way cost more than the
+shorter retry nets save. Neither trial is better than this run.
+
+Global-route estimates read the base's part of this path about 1.9 ns faster than sign-off's
+extraction (the retry bit 4.47 ns after the launching clock pin there and 6.33 ns in sign-off,
+though the two worst paths start at different bits of the queue head), while they read the new
+cells' part within 0.05 ns, so the trials are judged on the new part alone. The
+kit's nor4 and mux4 take about 1.7 ns at ss before any wire, and the distance adds at least one
+buffered stretch. Three placements of this stretch took 4.10 to 4.94 ns, and we have not found one
+that fits with a single new register and 250 cells. The way out that we see is in the specification of the ECO rather than its layout:
+leave the stored deadline at now + T, as in the base, and let the sweep's expiry test, which reads
+the record a cycle ahead, add the extra (min(2T, 4095) - T or min(4T, 4095) - T by the retry count).
+That is an architecture change and needs its own review; it is not made here.

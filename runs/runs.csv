@@ -52,3 +52,5 @@ eco_layout_5,layout ECO,,,,,0,,,route_repair_4 base: jumpers stopped at DRT-1231
 eco_signoff_1,sign-off,-2.609,-502.1,0.045,,0,715820,82766,ECO on the route_repair_4 base at 1ba4aa1: frozen and cell goal (234) pass; 69 nets with partial parasitics from unescaped cell names; new TIMEOUT path -2.6 ns; 1 antenna net
 route_repair_6,repair after routing,-0.387,-22.049,0.072,,0,,,8c8582e: clock gates and registers over 3.40 ns on the earlier clock; slew guard at estimates; own clock 3.511 and 0.634 ns; --only clocks: 268.36 ps at tt with 177 pins over; not signed off in full
 eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,route_repair_5 base at 2e42a57: 233 cells added; clean full route 3166 s; antenna rounds 116/11/1 diodes, 1 net left; partial sign-off: frozen, parasitics and power pass, new TIMEOUT path -2.05 ns, 185 slew pins
+eco_layout_7,layout ECO,-1.373,-369.2,0.110,,0,715442,82772,route_repair_5 base at 07d3429: prefix adders of kit cells; retry test on the mux4 S1; second repair round at 1.5 ns margin; 237 cells added; full route 4663 s; 116 and 6 diodes; no antenna net left; figures from eco_signoff_2
+eco_signoff_2,sign-off,-1.373,-369.2,0.110,,0,715442,82772,ECO on the route_repair_5 base: frozen goals antenna drc lvs equiv pass; TIMEOUT path +0.037 ns; retry count path -1.373 ns; 96 slew pins at ss; tt clock-pin slew 279.14 ps; own clock 3.543 and 0.676 ns

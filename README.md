@@ -15,72 +15,87 @@ The picture is the routed GDS of runs/route_repair_5.rst, drawn by flow/scripts/
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
-**Status: base revision routed and through the whole sign-off, not signed off. ECO revision routed
-on an earlier base, not signed off; neither revision is released.** The latest layout
-(runs/route_repair_5.rst) starts from the router's database of runs/route_6.rst, which `make
-signoff` built from an empty build folder and a second build repeated byte for byte. The repair
-stage after routing (flow/route_repair.mk) splits the clock leaves over the slew target, clocks the
-event queues and the latest registers from higher up the tree, buffers the SRAM inputs over an
-antenna ratio and one constant net over the slew limit, repairs setup with a 0.3 ns margin and
-routes every signal net anew. It ran at commit ca8233b and, after a stop in its last step, was
-resumed from its checkpoint at e9ef29d; fill, finish and sign-off followed by make. Two later
-changes made a worse layout (runs/route_repair_6.rst) and are off by default since commit aaea71b,
-so the stage's defaults are again those of this run; no clean build has been made at that
-commit. Sign-off 6
-(runs/signoff_6.rst) passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence,
-the RTL match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush,
-trace, four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one
-antenna net, and the clock-pin slew at tt (277 ps on early leaves that the stage made smaller);
-the own clock check at ss misses by 6 ps of insertion and 0.04 ns of skew. The backoff ECO now
-routes and completes its antenna rounds on the route_repair_4 base; its first sign-off run there
-(runs/eco_signoff_1.rst) passes the frozen and cell-count checks (234 added against 250) and fails
-on the new TIMEOUT path (-2.6 ns), on nets whose cell names the script left unescaped, and on one
-antenna net. On the route_repair_5 base, with the names escaped, a partial sign-off passes frozen,
-parasitics and power and still misses the new path by 2.05 ns (runs/eco_layout_6.rst).
+**Status: neither revision is signed off or released.** The base revision of record is the
+route_repair_5 layout (runs/route_repair_5.rst, sign-off 6 in runs/signoff_6.rst). It starts from
+the router's database of runs/route_6.rst, which `make signoff` built from an empty build folder
+and a second build repeated byte for byte; the repair stage after routing (flow/route_repair.mk)
+splits the clock leaves over the slew target, clocks the event queues and the latest registers
+from higher up the tree, buffers the SRAM inputs over an antenna ratio and one constant net over
+the slew limit, repairs setup with a 0.3 ns margin and routes every signal net anew. A build from a clean checkout of commit d7bccde, whose flow
+files are those of this layout, repeated the router's database (SHA-256 ecde5132); whether its
+repair stage repeats the final database is recorded in runs/ once it has run.
+Sign-off 6 passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence, the RTL
+match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush, trace,
+four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna
+net, the clock-pin slew at tt (277 ps on early leaves that the stage made smaller), and the own
+clock check at ss (6 ps of insertion and 0.04 ns of skew over). The retry count's slack through
+the timer copy's read, which the specification keeps at 1.0 ns for the ECO, is +0.071 ns; the
++2.974 ns given before was timed from the wrong start (runs/retry_read_1.rst).
 
-The figures below come from runs/route_repair_5.rst and runs/signoff_6.rst unless a row says
-otherwise.
+The ECO revision is the layout ECO of runs/eco_layout_7.rst on that base: prefix adders of kit
+cells for the two capped sums, the late retry test on the mux4's second-stage select, and a second
+repair round on global-route estimates. Its sign-off (runs/eco_signoff_2.rst) passes frozen, the
+cell goal (237 added, none moved, against 250), antennas, DRC, LVS, equivalence and every function
+check; the path from TIMEOUT now meets (+0.037 ns, from -2.051). It fails on the path from the
+record's retry count through the new select (-1.373 ns), on 96 pins over the slew limit on nets
+that the new logic loads, and on the base's clock-pin slew at tt. The hand-off views of both
+revisions build (runs/views_3.rst, runs/views_4.rst); `signoff run --release` fails on the open
+items (runs/eco_signoff_2.rst).
 
 ## Targets and results
 
 ### Base revision
 
-| target | limit | measured | run |
-|---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.230 ns in func (182 of 18,433 endpoints, -11.9 ns in all); tt, ff and shift meet | signoff_6 |
-| hold, every corner and mode | >= 0 | +0.113 ns | signoff_6 |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.506 ns (own check, extracted); 1.30 ns at ff | signoff_6 |
-| engine clock skew, ss | <= 0.6 ns | 0.640 ns (own check); 0.247 ns at ff; sign-off's port skew passes (0.256 ns) | signoff_6 |
-| clock slew at register clock pins, tt | <= 150 ps | 277.25 ps, 86 of 8,027 pins over | signoff_6 |
-| retry count to deadline slack, kept for the ECO | >= 1.0 ns | +2.974 ns (ss, sign-off's extraction, flow/scripts/retry_timing.tcl) | signoff_6 |
-| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,413 placed besides fill and taps | signoff_6 |
-| channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) |
-| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check |
-| global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_5, signoff_6 |
-| antennas | none | 1 net on met2 into a clock gate (ratio 422.33 against 400) | signoff_6 |
-| slew and capacitance limits | none over | none over | signoff_6 |
-| power on the workload, static IR drop at ss | <= 3% per rail | 109.2 mW, 0.06% drop | signoff_6 |
-| table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_4, +test=workload |
-| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_4, +test=workload |
-| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_6 |
-| gate-level runs, equivalence, RTL match | pass | pass | signoff_6 |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_6 |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_6 |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match commit dbdf99b | signoff_6, trace_1 |
-| protocol models | no error | three searches clean, each under a minute | make model |
+Layout of record: runs/route_repair_5.rst (6_final.odb SHA-256 818d25d4). The commit is the one at
+which each run named in the last column was made.
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.230 ns in func (182 of 18,433 endpoints, -11.9 ns in all); tt, ff and shift meet | signoff_6 | e9ef29d |
+| hold, every corner and mode | >= 0 | +0.113 ns | signoff_6 | e9ef29d |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.506 ns (own check, extracted); 1.30 ns at ff | signoff_6 | e9ef29d |
+| engine clock skew, ss | <= 0.6 ns | 0.640 ns (own check); 0.247 ns at ff; sign-off's port skew passes (0.256 ns) | signoff_6 | e9ef29d |
+| clock slew at register clock pins, tt | <= 150 ps | 277.25 ps, 86 of 8,027 pins over | signoff_6 | e9ef29d |
+| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.071 ns (ss, sign-off 6's extraction); +2.974 ns from the retry flops | retry_read_1 | the commit that adds retry_read_1 |
+| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,413 placed besides fill and taps | signoff_6 | e9ef29d |
+| channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
+| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_6 | e9ef29d |
+| global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_5, signoff_6 | e9ef29d |
+| antennas | none | 1 net on met2 into a clock gate (ratio 422.33 against 400) | signoff_6 | e9ef29d |
+| slew and capacitance limits | none over | none over | signoff_6 | e9ef29d |
+| power on the workload, static IR drop at ss | <= 3% per rail | 109.2 mW, 0.06% drop | signoff_6 | e9ef29d |
+| table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_6, +test=workload | e9ef29d |
+| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_6, +test=workload | e9ef29d |
+| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_6 | e9ef29d |
+| gate-level runs, equivalence, RTL match | pass | pass | signoff_6 | e9ef29d |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_6 | e9ef29d |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_6 | e9ef29d |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b | trace_1 | 97fe0f5 |
+| protocol models | no error | three searches clean, each under a minute | make model | not recorded |
+| hand-off views | build from the Makefile | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | views_3 | 2e42a57 |
 
 ### ECO revision (backoff)
 
-| target | limit | measured | run |
-|---|---|---|---|
-| BACKOFF intervals | T, 2T, 4T, 4T, capped at 4095 | 40, 80, 160, 160 ticks; capped at 4095 | eco_rtl_1 |
-| BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | trace_1 |
-| bench, coverage, mutants | as the base | 12/12 and both backoff runs, lines 97.2%, branches 92.6%, mutants 28 of 30 and 18 of 20 | eco_rtl_1 |
-| new registers | one | one (BACKOFF) | eco_rtl_1 |
-| cells added plus moved | <= 250 | 234 added, 0 moved, as sign-off counts them (the antenna rounds' 130 diodes are not counted), on the route_repair_4 base | eco_signoff_1 |
-| new path from TIMEOUT into the deadline | >= 0 | -2.609 ns at ss in sign-off on the route_repair_4 base, with 69 nets' parasitics partial; -1.295 ns in the script's own repair on the route_repair_5 base (placement estimate); eco_layout_2 had read +0.751 ns at global route | eco_signoff_1 |
-| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the route_repair_4 base (frozen, goals, DRC, LVS, routing, equivalence pass); on the route_repair_5 base a partial run passes frozen, parasitics and power and fails the new path (-2.051 ns), slew (185 pins) and one antenna net | eco_signoff_1, eco_layout_6 |
+Layout: runs/eco_layout_7.rst on the base of record (6_final.odb SHA-256 61926c30).
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| BACKOFF intervals | T, 2T, 4T, 4T, capped at 4095 | 40, 80, 160, 160 ticks; capped at 4095 | eco_rtl_1 | 22bf274 |
+| BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | eco_signoff_2 (eco-trace) | 07d3429 |
+| bench, coverage, mutants | as the base | 16/16 items with both backoff runs, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% | eco_signoff_2 | 07d3429 |
+| new registers | one | one (BACKOFF), on an existing eng_clk leaf; scan chain 4 grows to 994 and flushes | eco_signoff_2 | 07d3429 |
+| cells added plus moved | <= 250 | 237 added, 0 moved, 0 resized, 0 removed (diodes not counted) | eco_signoff_2 | 07d3429 |
+| macros, pins, outline, clock tree, placement frozen | unchanged | unchanged (frozen passes, one clock sink added) | eco_signoff_2 | 07d3429 |
+| engine clock setup, ss | WNS >= 0 | -1.373 ns (877 of 18,435 endpoints; 826 on the retry count's path through the new select); the path from TIMEOUT +0.037 ns | eco_signoff_2 | 07d3429 |
+| hold, every corner and mode | >= 0 | +0.110 ns | eco_signoff_2 | 07d3429 |
+| engine clock insertion and skew, ss | <= 3.5 ns, <= 0.6 ns | 3.543 ns and 0.676 ns (own check); ff 1.294 and 0.240 ns | eco_signoff_2 | 07d3429 |
+| clock slew at register clock pins, tt | <= 150 ps | 279.14 ps, 99 of 8,028 pins (the base's early leaves) | eco_signoff_2 | 07d3429 |
+| slew and capacitance limits | none over | 96 pins over slew at ss, worst 1.15 ns against 1.0; capacitance none over | eco_signoff_2 | 07d3429 |
+| antennas, DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_2 | 07d3429 |
+| power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_2 | 07d3429 |
+| hand-off views | build from the Makefile | as the base; LEF byte for byte the base's | views_4 | 07d3429 |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks | eco_signoff_2 | 07d3429 |
 
 ## Layout of the repository
 
@@ -118,7 +133,7 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make eco-verify` | the ECO revision's bench, coverage, mutants, BACKOFF-clear traces and the backoff runs on the base (eco/README.rst) |
 | `make layout-eco`, `make layout-eco-grt` | the layout ECO on the base's final database, to GDS or to global routing |
 | `make trace` | the workload's port trace against the reference table RTL |
-| `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
+| `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, from the records' retry flops and through the timer copy's read of the retry count, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
 | `flow/scripts/tree_trial/run.sh PLACED_ODB PREFIX` | a trial of the engine clock tree on a placed database: insertion, skew and clock pin slew at ss with placement estimates |
 | `flow/scripts/tree_trial/stages.tcl` | stage delays of the engine clock tree at ss, with `TREE_OUT` and, on a routed database, `TREE_SPEF` set (openroad) |
 | `flow/scripts/stage_timing.tcl` | slow-corner timing of a stage's database with the func constraints, with `ODB` and `FLOW_VIEWS` set (openroad) |
@@ -142,24 +157,29 @@ about two and a half hours to GDS and 34 minutes of sign-off (runs/route_6.rst).
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Setup at ss misses by 0.230 ns in the table's loop, from an event queue into a channel record
-  (182 endpoints). Three approaches are on record: the closure changes of runs/route_6.rst
+- Base: setup at ss misses by 0.230 ns in the table's loop, from an event queue into a channel
+  record (182 endpoints). Three approaches are on record: the closure changes of runs/route_6.rst
   (-0.923 ns), repair after routing with every net routed anew (runs/route_repair_3.rst and
   route_repair_4.rst, -0.465 and -0.413 ns) and the clock edits chosen by a trial, with a setup
   margin (runs/route_repair_5.rst, -0.230 ns). What is left is mostly wire: 6.93 ns of the worst
   path's 11.49 ns sit in 13 buffers of the loop's long nets (runs/signoff_6.rst).
-- The clock-pin slew at tt (277 ps on early leaves made clkbuf_4) and the own clock check at ss
-  (3.506 ns of insertion, 0.640 ns of skew). A third run that moved clock gates above late
-  registers and guarded the smaller cells by the stage's slew estimate read 3.511 ns, 0.634 ns and
-  177 pins over the slew at tt (runs/route_repair_6.rst): the gate's floor is read at its own clock
-  pin rather than its registers, and the estimate reads the new leaves' slew far too low.
-- One antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
+- Base: the clock-pin slew at tt (277 ps on early leaves made clkbuf_4) and the own clock check at
+  ss (3.506 ns of insertion, 0.640 ns of skew). Route repair 4 passed the slew (141 ps) with setup
+  at -0.413 ns; a third run that moved clock gates above late registers and guarded the smaller
+  cells by the stage's slew estimate read 3.511 ns, 0.634 ns and 177 pins over the slew at tt
+  (runs/route_repair_6.rst): the gate's floor is read at its own clock pin rather than its
+  registers, and the estimate reads the new leaves' slew far too low.
+- Base: one antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
   (runs/route_repair_5.rst).
-- The layout ECO's new TIMEOUT path misses by 1.3 to 2.6 ns: the backoff logic takes 9.66 ns
-  between u_regs/timeout and the deadline select, with weak cells on long nets
-  (runs/eco_signoff_1.rst). Its logic needs a shallower form, or a timing report that shows why a
-  further register cannot be avoided. Then the ECO on the closing base, its sign-off, the hand-off
-  views of the ECO revision and the release.
+- Base: the retry count keeps +0.071 ns through the timer copy's read, not 1.0 ns
+  (runs/retry_read_1.rst).
+- ECO: the path from the record's retry count through the retry test and the deadline select
+  misses by 1.373 ns; three placements of that stretch took 4.10 to 4.94 ns where about 2.7 ns are
+  left (runs/eco_layout_7.rst). Taking the retry count off that path needs a change to the ECO's
+  specification (the sweep's expiry test adding the backoff), which has not been reviewed.
+- ECO: 96 pins over the slew limit at ss on nets that the new logic loads; the slew margin that
+  clears them in the script's repair takes the cells added over 250 (runs/eco_signoff_2.rst).
 
-The views of the base revision were built from the route_repair_5 layout (runs/views_3.rst), which
-sign-off has not passed; the ECO revision has no views yet.
+The hand-off views of the base revision were built from the route_repair_5 layout
+(runs/views_3.rst) and those of the ECO revision from ECO layout 7 (runs/views_4.rst); sign-off has
+passed neither layout.
