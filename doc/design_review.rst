@@ -701,10 +701,98 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
        nets at bits 62:59 of the timer copy's 89-bit record match ``swr_pkg.sv``.
      - none found by reading
      - none needed
-     - equivalence on the global-route checkpoint in runs/eco_layout_1.rst. The scan flush
-       (``make signoff-eco-scan``) and equivalence on the routed layout have not run.
+     - equivalence on the global-route checkpoint in runs/eco_layout_1.rst. Since ECO layout 7 the
+       retry test drives S1 and BACKOFF S0 (A2 the doubled sum, A1 the quadrupled), and the scan
+       flush and equivalence on the routed layout pass (runs/eco_signoff_2.rst).
 
 The routed ECO layout was not reached here, so its timing, the scan flush and equivalence on it were
 not checked. Antenna repair on the new wires was not run either. Its diodes count against the 18
 cells left under the limit of 250 (232 added in runs/eco_layout_1.rst). PRESCALE 0 with a T of one
 tick under BACKOFF was not run.
+
+Review of a sweep-side backoff
+------------------------------
+
+The retry count's path through the ECO's select misses by 1.373 ns at ss (runs/eco_signoff_2.rst).
+We reviewed one change of the ECO's architecture that would take the retry count off that path:
+every deadline stays now + T, as in the base, and the sweep raises a timer event once now passes
+deadline + extra, where the extra is 0, min(2T, 4095) - T or min(4T, 4095) - T by the record's
+retry count (0 with BACKOFF clear). The cases were worked by hand through the RTL, the intervals
+recomputed beside ``retransmit_timeout`` of the reference model in a short script, and the added
+logic mapped and timed on its own at ss without wires. No RTL of the change was written or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A TIMEOUT write changes an armed interval, since the stored part keeps the old T and the
+       extra takes the new one. The ``backoff_cap`` case (T 40, then 2500, then 1100) gives 40,
+       3600, 4095 where the model gives 40, 4095, 4095; T 100 raised to 1000 at retry 2 gives 3100
+       for 400. Keeping the rule that an armed deadline keeps its value needs T stored per channel
+       (288 flops).
+     - serious
+     - none within the change
+     - ``+test=backoff_cap`` would fail as written
+   * - S2
+     - A running interval passes the cap: T 4095 rewritten to 1024 at retry 2 waits 7,166 ticks.
+     - serious
+     - none in the logic
+     - a new case would be needed
+   * - S3
+     - A BACKOFF write changes the armed interval. Cleared while 4T is armed (T 40) the channel
+       resends after 40 ticks where the model waits 160.
+     - serious
+     - none within the change
+     - ``+test=backoff`` channel 1 would fail
+   * - S4
+     - An ACK with BUSY at seq = oldest clears the retry count and pulls the armed deadline in. A
+       peer that answers every resend with BUSY gets 40, 40, 40 at T 40 where the model gives
+       40, 80, 80, so backoff never acts on a busy receiver.
+     - serious
+     - a new rule for BUSY ACKs, or the stored deadline as now
+     - a new case would be needed
+   * - S5
+     - An expiry with nothing to resend keeps its count, so the change waits 80 ticks at T 40
+       where ``backoff_rearm_case`` expects 120.
+     - serious
+     - restate the rule with the record's own count
+     - ``+test=backoff`` channel 3 would fail
+   * - S6
+     - The added logic maps to 245 to 288 cells before the flop and repair buffers, against the
+       250-cell limit (estimate).
+     - serious
+     - none found at this size
+     - the ECO sign-off's goals check
+   * - S7
+     - The sweep's read-ahead path gains about 4.7 ns of gates, and the path from TIMEOUT reaches
+       9.13 ns of gates against about 9.9 ns of logic and wire (estimate). A form that could close
+       registers the extras (12 to 24 flops).
+     - serious
+     - registers with a timing report, still over the cell limit
+     - ``layout_eco_setup.rpt``, then ECO sign-off
+   * - S8
+     - The extra in the table's re-arm test is not needed, since a record renewed the cycle
+       before a timer grant has retry 0; built, it would put the late retry read in front of the
+       whole timer copy's expiry.
+     - minor
+     - leave the re-arm test as in the base, with an assertion
+     - a new assertion on every bench run
+   * - S9
+     - Read ahead with the deadline, a same-edge BUSY ACK that clears the retry count is missed,
+       and the raise comes one sweep round late.
+     - minor
+     - read the count at the visit, or widen the sweep's bypass
+     - the sweep's assertion, widened
+
+The change is not adopted: it breaks the interface's rules for register writes and BUSY ACKs
+(S1 to S5) and, by estimate, the cell limit and the sweep's timing (S6, S7). The retry count's path
+stays open in signoff/pending. T 0, 1, 40, 1023, 1024, 2047, 2048 and 4095 at retries 0 to 3, the
+16-bit wrap, BACKOFF clear, ACKs between the raise and the grant, the retry limit and SYNC resets
+give the model's intervals under the change. PRESCALE 0, 40 channels, hold and scan were not looked
+at, and the timing and cell figures are standalone estimates.

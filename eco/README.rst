@@ -158,5 +158,7 @@ Open items
   meets with +0.037 ns. 96 pins exceed the 1.0 ns slew limit at ss on nets that the new logic
   loads, and the clock-pin slew at tt is the base's.
 * A different form of the ECO that takes the retry count off the late path (the stored deadline
-  left at now + T, the sweep's expiry test adding the extra by the record's retry count) is an
-  architecture change that has not been reviewed or built.
+  left at now + T, the sweep's expiry test adding the extra by the record's retry count) was
+  reviewed and not adopted: it breaks the interface's rules for register writes and BUSY ACKs
+  and, by estimate, the cell limit (doc/design_review.rst, Review of a sweep-side backoff). It
+  was not built.

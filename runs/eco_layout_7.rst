@@ -140,7 +140,9 @@ though the two worst paths start at different bits of the queue head), while the
 cells' part within 0.05 ns, so the trials are judged on the new part alone. The
 kit's nor4 and mux4 take about 1.7 ns at ss before any wire, and the distance adds at least one
 buffered stretch. Three placements of this stretch took 4.10 to 4.94 ns, and we have not found one
-that fits with a single new register and 250 cells. The way out that we see is in the specification of the ECO rather than its layout:
-leave the stored deadline at now + T, as in the base, and let the sweep's expiry test, which reads
-the record a cycle ahead, add the extra (min(2T, 4095) - T or min(4T, 4095) - T by the retry count).
-That is an architecture change and needs its own review; it is not made here.
+that fits with a single new register and 250 cells. We also looked at a change of the ECO's architecture that takes the retry count off this path:
+the stored deadline left at now + T, as in the base, and the sweep's expiry test adding the extra
+(min(2T, 4095) - T or min(4T, 4095) - T by the retry count). Its review (doc/design_review.rst,
+Review of a sweep-side backoff) found that it breaks the interface's rules for TIMEOUT and BACKOFF
+writes and for BUSY ACKs, and by estimate the cell limit and the sweep's timing, so it is not
+adopted.

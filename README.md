@@ -175,8 +175,9 @@ The open items are in signoff/pending, with the run that measured each:
   (runs/retry_read_1.rst).
 - ECO: the path from the record's retry count through the retry test and the deadline select
   misses by 1.373 ns; three placements of that stretch took 4.10 to 4.94 ns where about 2.7 ns are
-  left (runs/eco_layout_7.rst). Taking the retry count off that path needs a change to the ECO's
-  specification (the sweep's expiry test adding the backoff), which has not been reviewed.
+  left (runs/eco_layout_7.rst). A change of the ECO's architecture that would take the retry count off
+  that path (the sweep's expiry test adding the backoff) was reviewed and not adopted
+  (doc/design_review.rst, Review of a sweep-side backoff).
 - ECO: 96 pins over the slew limit at ss on nets that the new logic loads; the slew margin that
   clears them in the script's repair takes the cells added over 250 (runs/eco_signoff_2.rst).
 
