@@ -59,5 +59,16 @@ Findings
 - **Equivalence** of the layout against the ECO RTL's synthesis passes, so the prefix adders and
   the swapped mux4 selects are the RTL's function.
 
-The ECO revision is not signed off. ``signoff run --release`` was not run: with three checks
-failing it cannot pass, since the release bars fail every open item.
+The ECO revision is not signed off. ``signoff run signoff/swr_engine_eco.toml -j 8 --release
+--out build/signoff/eco_release`` on the same layout ended the same way, with the record check
+now comparing the figures that the first run wrote:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL swr_engine-eco (not signed off): 27 passed; failed: slack, clocks, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+Both runs read the pending list of their checkout, which had no rows for swr_engine-eco; the rows
+now in signoff/pending would turn a plain run's three failures into open items, while a release
+run fails them either way.
