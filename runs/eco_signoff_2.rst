@@ -16,7 +16,7 @@ sign-off 6). ``--record`` wrote the ECO revision's 22 figures to runs/signoff.cs
    PASS  antenna      1 of 1 items passed
    PASS  frozen       7 of 7 items passed (clock_tree: frozen.except allows 1 changes)
    PASS  goals        6 of 6 items passed, eco_cells_added_moved = 237 (added 237, moved 0, resized 0,
-                      removed 0)
+                      removed 0, nets rerouted 40,072)
    FAIL  electrical   slew/func and slew/shift at ss: 96 pins over; worst eco_backoff/_39_/B 1.15 ns (at most 1)
    FAIL  slack        setup/func/ss_100C_1v60: -1.3733 ns, u_table/u_arb/queue[0].u_queue/out_data[25] to
                       u_table/u_store/windows[134]; 877 of 18435 endpoints miss, by 369.2 ns in all
@@ -30,7 +30,9 @@ sign-off 6). ``--record`` wrote the ECO revision's 22 figures to runs/signoff.cs
         (1.294 ns, skew 0.240 ns), eco-floorplan (61 passed)
    FAIL eco-clock-slow-func and -shift: insertion 3.543 ns at u_table/u_store/rx_rings[662], skew 0.676 ns
 
-Figures beside the base's sign-off 6: hold +0.110 ns (+0.113), power 109.25 mW (109.2), coverage
+Sign-off counts 40,072 nets rerouted. The script changed 305 nets and removed the wires of all
+73,145 signal nets before its detailed route (runs/eco_layout_7.rst). Figures beside the base's
+sign-off 6: hold +0.110 ns (+0.113), power 109.25 mW (109.2), coverage
 97.2% of lines and 92.6% of branches, mutants 93.3% and 90.0%, 64,123 cells synthesized from the
 ECO RTL.
 
