@@ -22,8 +22,9 @@ and a second build repeated byte for byte; the repair stage after routing (flow/
 splits the clock leaves over the slew target, clocks the event queues and the latest registers
 from higher up the tree, buffers the SRAM inputs over an antenna ratio and one constant net over
 the slew limit, repairs setup with a 0.3 ns margin and routes every signal net anew. A build from a clean checkout of commit d7bccde, whose flow
-files are those of this layout, repeated the router's database (SHA-256 ecde5132); whether its
-repair stage repeats the final database is recorded in runs/ once it has run.
+files are those of this layout, repeats it: the same router's database, and a final database
+whose DEF and netlist are byte for byte those of the layout of record, with the same sign-off
+figures (runs/clean_build_1.rst).
 Sign-off 6 passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence, the RTL
 match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush, trace,
 four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna
@@ -151,7 +152,8 @@ The logs are kept in build/signoff/own/, and tests/signoff/summary.sh prints one
 fails the target if any step failed. A command step passes only on the verdict SIGNOFF PASS.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv. Every ORFS call runs with -j1, since its
 multi-step targets race under a parallel make. From a clean checkout on seven cores the base took
-about two and a half hours to GDS and 34 minutes of sign-off (runs/route_6.rst).
+4.5 hours to GDS with the repair stage after routing, alongside other runs
+(runs/clean_build_1.rst), and about 40 minutes of sign-off on eight.
 
 ## Open work
 
