@@ -19,19 +19,19 @@ edges, and the logic between them.
 route_repair_5 layout (runs/route_repair_5.rst, sign-off 6 in runs/signoff_6.rst). It starts from
 the router's database of runs/route_6.rst, which `make signoff` built from an empty build folder
 and a second build repeated byte for byte; the repair stage after routing (flow/route_repair.mk)
-splits the clock leaves over the slew target, clocks the event queues and the latest registers
-from higher up the tree, buffers the SRAM inputs over an antenna ratio and one constant net over
-the slew limit, repairs setup with a 0.3 ns margin and routes every signal net anew. A build from a clean checkout of commit d7bccde, whose flow
-files are those of this layout, repeats it: the same router's database, and a final database
-whose DEF and netlist are byte for byte those of the layout of record, with the same sign-off
-figures (runs/clean_build_1.rst).
-Sign-off 6 passes DRC, LVS, routing, power, IR drop, slew and capacitance, equivalence, the RTL
-match, gate-level runs, crossings, structure, coverage and mutants, and the own scan flush, trace,
-four-state and floorplan checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna
-net, the clock-pin slew at tt (277 ps on early leaves that the stage made smaller), and the own
-clock check at ss (6 ps of insertion and 0.04 ns of skew over). The retry count's slack through
-the timer copy's read, which the specification keeps at 1.0 ns for the ECO, is +0.071 ns; the
-+2.974 ns given before was timed from the wrong start (runs/retry_read_1.rst).
+splits the clock leaves over the slew target, clocks the event queues and the latest registers from
+higher up the tree, buffers the SRAM inputs over an antenna ratio and one constant net over the
+slew limit, repairs setup with a 0.3 ns margin and routes every signal net anew. A build from a
+clean checkout of commit d7bccde, whose flow files are those of this layout, repeats it: the same
+router's database, and a final database whose DEF and netlist are byte for byte those of the layout
+of record, with the same sign-off figures (runs/clean_build_1.rst). Sign-off 6 passes DRC, LVS,
+routing, power, IR drop, slew and capacitance, equivalence, the RTL match, gate-level runs,
+crossings, structure, coverage and mutants, and the own scan flush, trace, four-state and floorplan
+checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna net, the clock-pin slew
+at tt (277 ps on early leaves that the stage made smaller), and the own clock check at ss (6 ps of
+insertion and 0.04 ns of skew over). The retry count's slack through the timer copy's read, which
+the specification keeps at 1.0 ns for the ECO, is +0.071 ns; the +2.974 ns given before was timed
+from the wrong start (runs/retry_read_1.rst).
 
 The ECO revision is the layout ECO of runs/eco_layout_7.rst on that base: prefix adders of kit
 cells for the two capped sums, the late retry test on the mux4's second-stage select, and a second
