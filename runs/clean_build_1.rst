@@ -37,11 +37,31 @@ rounds (1,636, 539 and 106 setup endpoints failing on its own figures before and
 endpoints where the resumed run counted 265 on the same layout; that report's parasitics are the
 stage's own, and why the two counts differ was not found.
 
-The clean build's sign-off (``signoff run signoff/swr_engine.toml`` as a step of
-``make -k signoff-base``) reads the figures of sign-off 6: setup -0.23039 ns at ss in func with
-182 of 18,433 endpoints (-11.9 ns in all), the antenna net net29237 at 422.33, and the clock-pin
-slew at tt of 277.25 ps at 86 pins; the other checks that had finished when this record was
-written pass.
+The clean build's sign-off (``signoff run signoff/swr_engine.toml -j 8`` as a step of
+``make -k signoff-base``, 2,416 s) reads the figures of sign-off 6, and its record check compares
+them with runs/signoff.csv:
+
+.. code-block:: text
+
+   OPEN  antenna      net29237 on met2 at u_table/u_store/channel[7].u_gate/u_icg_copy26/GATE (ratio 422.33, at most 400.00)
+   OPEN  slack        setup/func/ss_100C_1v60: -0.23039 ns, u_table/u_arb/queue[2].u_queue/out_data[41] to
+                      u_table/u_store/windows[222]; 182 of 18433 endpoints miss, by 11.9 ns in all
+   OPEN  clocks       slew/func/tt_025C_1v80: 277.25 ps (at most 150); 86 of 8027 pins over
+   PASS  record       23 of 23 items passed
+   SIGNOFF OPEN swr_engine (not signed off): 26 passed; open: antenna, slack, clocks; not applicable:
+   lock, frozen, rebuilt, levels, faults
+
+Hold is +0.113 ns and power 109.16 mW, as in sign-off 6. The own steps of ``make signoff-base``
+ran after the command, with the results of sign-off 6:
+
+.. code-block:: text
+
+   FAIL command           exit 0      2427 s  SIGNOFF OPEN swr_engine (not signed off)
+   PASS xprop, trace (9508 cycles match the reference table RTL), scan, floorplan (61 passed)
+   FAIL clock-slow-func   insertion delay 3.506 ns at u_table/u_store/rx_rings[662], limit 3.50
+   FAIL clock-slow-shift  the same
+   PASS clock-fast-func, clock-fast-shift  skew 0.247 ns, limit 0.60
+   signoff: 3 of 9 steps failed
 
 Stage times in the clean build: global placement 24 minutes, clock tree 20, global route 35,
 detailed route 86, the repair stage about 95 (its own detailed route 53 minutes), the final

@@ -54,4 +54,4 @@ route_repair_6,repair after routing,-0.387,-22.049,0.072,,0,,,8c8582e: clock gat
 eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,route_repair_5 base at 2e42a57: 233 cells added; clean full route 3166 s; antenna rounds 116/11/1 diodes, 1 net left; partial sign-off: frozen, parasitics and power pass, new TIMEOUT path -2.05 ns, 185 slew pins
 eco_layout_7,layout ECO,-1.373,-369.2,0.110,,0,715442,82772,route_repair_5 base at 07d3429: prefix adders of kit cells; retry test on the mux4 S1; second repair round at 1.5 ns margin; 237 cells added; full route 4663 s; 116 and 6 diodes; no antenna net left; figures from eco_signoff_2
 eco_signoff_2,sign-off,-1.373,-369.2,0.110,,0,715442,82772,ECO on the route_repair_5 base: frozen goals antenna drc lvs equiv pass; TIMEOUT path +0.037 ns; retry count path -1.373 ns; 96 slew pins at ss; tt clock-pin slew 279.14 ps; own clock 3.543 and 0.676 ns
-clean_build_1,sign-off,-0.230,-11.9,,,0,712337,82413,make -k signoff-base from an empty build folder at d7bccde: router database ecde5132 repeats; final DEF and netlist byte-equal to route_repair_5 (odb bytes differ); sign-off figures equal to signoff_6
+clean_build_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,make -k signoff-base from an empty build folder at d7bccde: router database ecde5132 repeats; final DEF and netlist byte-equal to route_repair_5 (odb bytes differ); sign-off figures equal to signoff_6
