@@ -456,12 +456,130 @@ foreach {signal net} $port_nets {
     lappend free_nets $net
   }
 }
+# A start cell that repair resized keeps its new master where it can stay where it is: the extra
+# width, and one site beyond it, lie on fill cells or on sites that the ECO's placement left free,
+# and a register's clock pin has the same shape in both masters, so that the clock tree's wire still
+# lands on it. The fill cells under it go, and the nets on its pins are routed anew. Repair fixes a
+# base net's slew by sizing its driver: on ECO layout 7 the script gave every such cell its master
+# back, which left the now and TIMEOUT nets over the limit (runs/eco_layout_8.rst).
+set grown_fills 0
+proc pin_shape {master name} {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    return ""
+  }
+  set shape {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shape
+}
+proc grow_in_place {inst old_master} {
+  global block runs
+  set new_master [$inst getMaster]
+  if {[$inst getOrient] ni {R0 MX}} {
+    return 0
+  }
+  foreach mterm [$old_master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+      if {[pin_shape $old_master [$mterm getName]] ne [pin_shape $new_master [$mterm getName]]} {
+        return 0
+      }
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  set old_end [expr {$x + [$old_master getWidth]}]
+  set new_end [expr {$x + [$new_master getWidth]}]
+  set span_end [expr {$new_end + $site_width}]
+  set row_ok 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $span_end} {
+      set row_ok 1
+    }
+  }
+  if {!$row_ok} {
+    return 0
+  }
+  set fills {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box yMin] >= $y + 2720 || [$box yMax] <= $y} continue
+    if {[$box xMax] <= $old_end || [$box xMin] >= $span_end} continue
+    if {[string match sky130_fd_sc_hd__fill_* [[$other getMaster] getName]]} {
+      if {[$box xMin] < $new_end} {
+        lappend fills $other
+      }
+    } else {
+      return 0
+    }
+  }
+  # The sites may be part of a free run of the placement: the run loses them and the fills go
+  if {[info exists runs] && [dict exists $runs $y]} {
+    set row_runs {}
+    foreach run [dict get $runs $y] {
+      lassign $run xmin xmax run_fills
+      set kept {}
+      foreach fill $run_fills {
+        if {$fill ni $fills} {
+          lappend kept $fill
+        }
+      }
+      if {$xmax <= $old_end || $xmin >= $span_end} {
+        lappend row_runs [list $xmin $xmax $kept]
+        continue
+      }
+      set left {}
+      set right {}
+      foreach fill $kept {
+        if {[[$fill getBBox] xMax] <= $old_end} {
+          lappend left $fill
+        } else {
+          lappend right $fill
+        }
+      }
+      if {$old_end > $xmin} {
+        lappend row_runs [list $xmin $old_end $left]
+      }
+      if {$xmax > $span_end} {
+        lappend row_runs [list $span_end $xmax $right]
+      }
+    }
+    dict set runs $y $row_runs
+  }
+  foreach fill $fills {
+    odb::dbInst_destroy $fill
+    incr ::grown_fills
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      touch $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[info exists ::rerouted] && [$net getName] ni $::rerouted} {
+        lappend ::rerouted [$net getName]
+      }
+    }
+  }
+  return 1
+}
 # The repair runs twice: on placement estimates at the rough places, and again on global-route
 # estimates once the cells stand at their legal places and are routed (ECO_REPAIR_ROUNDS, 2 by
 # default). On the route_repair_5 base the first alone left 185 slew pins at ss on the new cells
 # after routing (runs/eco_layout_6.rst).
 set repair_estimate placement
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 1.5}]
+# Slew repair on global-route estimates aims ECO_SLEW_MARGIN percent under the limit (15 by default).
+# On ECO layout 7, sign-off's extraction read the 96 pins over the limit 0.95 to 1.17 times as slow
+# as the global-route estimate of the same layout (median 1.06), and 1/1.17 leaves 15% of the limit
+# (runs/eco_layout_8.rst).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 15}]
 set repair_script {
   set held_nets {}
   set free_insts [dict create]
@@ -490,7 +608,7 @@ set repair_script {
     }
   }
   estimate_parasitics -$repair_estimate
-  repair_design
+  repair_design -slew_margin [expr {$repair_estimate eq "global_routing" ? $slew_margin : 0}]
   repair_timing -hold -hold_margin 0.1 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   foreach net $held_nets {
     $net setDoNotTouch 0
@@ -518,10 +636,21 @@ set repair_script {
     $inst setDoNotTouch 0
   }
   set restored 0
+  set resized_start {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-      $inst swapMaster [$db findMaster [lindex [dict get $start_cells $name] 0]]
+      lappend resized_start $inst
+    }
+  }
+  foreach inst $resized_start {
+    set old_master [$db findMaster [lindex [dict get $start_cells [$inst getName]] 0]]
+    set new_master [$inst getMaster]
+    if {[grow_in_place $inst $old_master]} {
+      puts "layout eco: start cell [$inst getName] keeps [$new_master getName] in place (was [$old_master getName])"
+    } else {
+      $inst swapMaster $old_master
+      puts "layout eco: start cell [$inst getName] given [$old_master getName] back (repair chose [$new_master getName])"
       incr restored
     }
   }
@@ -582,7 +711,8 @@ foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 set fills_removed 0
-set to_place [concat $added $resized]
+# Start cells that keep a larger master stay where they are
+set to_place $added
 set place_script {
 set legal_moves {}
 foreach inst $to_place {
@@ -731,6 +861,64 @@ if {$repair_rounds >= 2} {
   }
 }
 
+# Base registers whose nets still read over the slew target
+# Where a register that feeds the new logic (now, TIMEOUT, deadline_next) could not grow in place and
+# its net reads over the slew limit less ECO_SLEW_MARGIN on global-route estimates, the new logic's
+# loads move behind one buf_4 beside the register: the base's wire keeps the base's loads and the
+# buffer drives the new branch (runs/eco_layout_8.rst).
+set slew_target [expr {1.0 * (100 - $slew_margin) / 100.0}]
+estimate_parasitics -global_routing
+set split_nets {}
+foreach {signal net} $port_nets {
+  if {![regexp {^(now|timeout|deadline_next)\[} $signal]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} continue
+  set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+  if {$slew > $slew_target} {
+    lappend split_nets [list $signal $net $driver $slew]
+  }
+}
+if {[llength $split_nets]} {
+  eco_step "global_route -start_incremental" {
+    global_route -start_incremental
+  }
+  set to_place {}
+  foreach item $split_nets {
+    lassign $item signal net driver slew
+    set driver_inst [$driver getInst]
+    set name "eco_backoff/split_[regsub -all {[^A-Za-z0-9]} $signal _]"
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] $name]
+    set branch [odb::dbNet_create $block "${name}_out"]
+    set moved_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $start_cells [[$iterm getInst] getName]]} continue
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved_loads
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    dict set position $name [inst_center $driver_inst]
+    lappend to_place $buffer
+    lappend added $buffer
+    foreach n [list $net $branch] {
+      if {[$n getWire] ne "NULL"} {
+        odb::dbWire_destroy [$n getWire]
+      }
+      if {[$n getName] ni $rerouted} {
+        lappend rerouted [$n getName]
+      }
+    }
+    puts "layout eco: $signal reads [format %.3f $slew] ns at its register; $moved_loads new loads behind $name"
+  }
+  eval $place_script
+  check_placement -verbose
+  source $flow_scripts/supply_connect.tcl
+  eco_step "global_route -end_incremental" {
+    global_route -end_incremental
+  }
+}
+
 # Change report
 set moved {}
 dict for {name start} $start_cells {
@@ -743,7 +931,7 @@ dict for {name start} $start_cells {
 set channel [open $reports/layout_eco_changes.txt w]
 puts $channel "cells added [llength $added], moved [llength $moved], resized [llength $resized],\
   removed [llength $removed], added plus moved [expr {[llength $added] + [llength $moved]}] of 250"
-puts $channel "fill cells removed $fills_removed"
+puts $channel "fill cells removed [expr {$fills_removed + $grown_fills}]"
 puts $channel "nets rerouted [llength $rerouted]"
 puts $channel "scan link [$scan_earlier getName] -> [$flop getName] -> [$scan_later getName]"
 puts $channel "clock leaf [$leaf_net getName]"
@@ -779,6 +967,7 @@ foreach pin [get_pins -of_objects [get_cells eco_backoff/*]] {
 }
 report_checks -path_delay max -through $select_pins -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   >> $reports/layout_eco_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/layout_eco_slew.rpt
 report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_backoff/*]] -digits 3 \
   > $reports/layout_eco_hold.rpt
 report_checks -path_delay min -to [get_pins {u_regs/backoff$_DFFE_PN0P_/SCD}] -digits 3 >> $reports/layout_eco_hold.rpt
