@@ -588,7 +588,8 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
        Later: the path from TIMEOUT meets with +0.037 ns at ss in ECO sign-off 2, after the sums
        became prefix adders of kit cells and the script's repair a second round with a margin
        (runs/eco_layout_7.rst, runs/eco_signoff_2.rst). The retry count's path through the select
-       misses by 1.373 ns there and stays open; the base keeps +0.071 ns, not 1.0 ns, through
+       misses by 1.373 ns there, and by 0.578 ns with the nor2/nand2 test of ECO layout 8
+       (runs/eco_signoff_3.rst); it stays open; the base keeps +0.071 ns, not 1.0 ns, through
        the timer copy's read of the retry count (runs/retry_read_1.rst).
      - setup of the new path in ``layout_eco_setup.rpt`` (``make layout-eco-grt``), then the
        setup check of ``signoff/swr_engine_eco.toml`` on the routed ECO layout
@@ -702,8 +703,11 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
      - none found by reading
      - none needed
      - equivalence on the global-route checkpoint in runs/eco_layout_1.rst. Since ECO layout 7 the
-       retry test drives S1 and BACKOFF S0 (A2 the doubled sum, A1 the quadrupled), and the scan
-       flush and equivalence on the routed layout pass (runs/eco_signoff_2.rst).
+       retry test drives S1 and BACKOFF S0 (A3 the doubled sum, A1 the quadrupled), and the scan
+       flush and equivalence on the routed layout pass (runs/eco_signoff_2.rst). Since ECO layout 8
+       the test is "any retry bit set" from two nor2 and a nand2, so the two sums swap (A1 the
+       doubled, A3 the quadrupled); eco/scripts/probe/select_equiv.sh proves the new select equal
+       to the old one, and equivalence and the scan flush pass again (runs/eco_signoff_3.rst).
 
 The routed ECO layout was not reached here, so its timing, the scan flush and equivalence on it were
 not checked. Antenna repair on the new wires was not run either. Its diodes count against the 18
@@ -713,8 +717,8 @@ tick under BACKOFF was not run.
 Review of a sweep-side backoff
 ------------------------------
 
-The retry count's path through the ECO's select misses by 1.373 ns at ss (runs/eco_signoff_2.rst).
-We reviewed one change of the ECO's architecture that would take the retry count off that path:
+The retry count's path through the ECO's select missed by 1.373 ns at ss (runs/eco_signoff_2.rst)
+when this review was made; it misses by 0.578 ns in runs/eco_signoff_3.rst. We reviewed one change of the ECO's architecture that would take the retry count off that path:
 every deadline stays now + T, as in the base, and the sweep raises a timer event once now passes
 deadline + extra, where the extra is 0, min(2T, 4095) - T or min(4T, 4095) - T by the record's
 retry count (0 with BACKOFF clear). The cases were worked by hand through the RTL, the intervals

@@ -81,7 +81,7 @@ it, so a neighbour whose port flops see the clock at that time gets exactly the 
 timing. The chip tree should therefore deliver ``eng_clk`` to the block pin earlier than to the
 neighbours' port flops by this mean.
 
-.. list-table:: Base revision (route_repair_5 layout, sign-off 6) and ECO revision (ECO layout 7, ECO sign-off 2)
+.. list-table:: Base revision (route_repair_5 layout, sign-off 6) and ECO revision (ECO layout 8, ECO sign-off 3)
    :header-rows: 1
    :widths: 18 16 16 16 16 18
 
@@ -98,11 +98,11 @@ neighbours' port flops by this mean.
      - 0.640 ns
      - 0.256 ns
    * - ss_100C_1v60, ECO
-     - 3.100 ns
-     - 2.867 ns
-     - 3.543 ns
-     - 0.676 ns
-     - 0.273 ns
+     - 3.102 ns
+     - 2.875 ns
+     - 3.546 ns
+     - 0.671 ns
+     - 0.265 ns
    * - tt_025C_1v80, base
      - 1.724 ns
      - not measured
@@ -110,11 +110,11 @@ neighbours' port flops by this mean.
      - not measured
      - 0.116 ns
    * - tt_025C_1v80, ECO
-     - 1.729 ns
+     - 1.730 ns
      - not measured
      - not measured
      - not measured
-     - 0.125 ns
+     - 0.121 ns
    * - ff_n40C_1v95, base
      - 1.141 ns
      - 1.054 ns
@@ -122,24 +122,24 @@ neighbours' port flops by this mean.
      - 0.247 ns
      - 0.070 ns
    * - ff_n40C_1v95, ECO
-     - 1.143 ns
-     - 1.055 ns
-     - 1.294 ns
-     - 0.240 ns
-     - 0.068 ns
+     - 1.144 ns
+     - 1.058 ns
+     - 1.295 ns
+     - 0.237 ns
+     - 0.070 ns
 
 The mean arrivals and the port register spread come from the sign-off command's clocks check. The
 earliest and latest sinks and the skew come from our own clock check (tests/clock/check_clock_tree.tcl)
 in the same run, which reads the sign-off SPEF and measures only the slow and fast corners. At the
-slow corner the latest sink is 6 ps (base) and 43 ps (ECO) over the 3.5 ns cap and the skew
-0.040 and 0.076 ns over 0.6 ns; every one of the 250 port registers lies within 0.28 ns of the
+slow corner the latest sink is 6 ps (base) and 46 ps (ECO) over the 3.5 ns cap and the skew
+0.040 and 0.071 ns over 0.6 ns; every one of the 250 port registers lies within 0.28 ns of the
 mean. The earliest sinks are event queue registers on leaves that the repair after routing moved
-up the tree for setup (runs/route_repair_5.rst). The ECO keeps the tree's cells and wires and adds
-one sink; its figures move because every signal net around the tree is routed anew.
+up the tree for setup (runs/route_repair_5.rst). The ECO keeps the tree's cells and wires, adds
+one sink and sizes seven sinks in place; its figures move because every signal net around the tree is routed anew.
 ``fab_clk`` reaches its registers 0.859 ns after its pin at ss, 0.490 ns at tt and 0.332 ns at ff
 in both revisions, with its 79 port registers within 0.01 ns of that mean. The timing models of the
 hand-off views carry the tree's arrival at each port register as clock tree path arcs
-(runs/views_3.rst, runs/views_4.rst).
+(runs/views_3.rst, runs/views_5.rst).
 
 Pins
 ----
@@ -461,12 +461,13 @@ set the timeout at each re-arm is ``min(T << retry, 4T, 4095)`` ticks (eco/READM
 clear the ECO revision behaves exactly as the base.
 
 The ECO is a script on the routed base database that adds or moves at most 250 standard cells
-(237 added and none moved in ECO layout 7). Macros, pins and the clock tree stay as they are, so
+(250 added, none moved and 11 resized in place in ECO layout 8, seven of them TIMEOUT and now
+registers whose clock pin keeps its shape). Macros, pins and the clock tree stay as they are, so
 the pin positions, the SRAM placement and the supply pins above hold for both revisions, and the
-LEF abstract is byte for byte the base's (runs/views_4.rst). The new flop joins an existing clock
+LEF abstract is byte for byte the base's (runs/views_5.rst). The new flop joins an existing clock
 leaf and scan chain 4, which has 994 registers in the ECO revision against 993 in the base. The
 GDS, netlist, timing models, SPEF and SDC differ and come from ``build/views/eco``. The ECO
 revision has its own sign-off (``swr_engine-eco``) with the same targets: 109.25 mW on the
-workload, the clock figures in the table above, and setup at ss that misses by 1.373 ns on the
-path from the record's retry count through the new select (runs/eco_signoff_2.rst). Neither
+workload, the clock figures in the table above, and setup at ss that misses by 0.578 ns on the
+path from the record's retry count through the new select (runs/eco_signoff_3.rst). Neither
 revision is signed off.

@@ -42,8 +42,11 @@ the record's retry count is 0 and the quadrupled one when it is 1 or more. A res
 count one higher, so this is the select by the new count without waiting for the increment. The
 retry count comes from the timer copy's own read of the record, which settles late in the cycle:
 9.46 ns after the edge at ss on the routed route_repair_5 base (runs/eco_layout_7.rst). The layout
-therefore puts the retry test on the second-stage select of each mux4 and BACKOFF on the first. Every renewing branch of a timer event takes ``deadline_timer``, the one with nothing to
-resend included, so the late part of the cycle is unchanged. The existing select between a renewed
+therefore puts the retry test on the second-stage select of each mux4 and BACKOFF on the first,
+and forms the test (any retry bit set) from two nor2 and a nand2 rather than one nor4, whose four
+series PMOS are slow at the 0.9 ns of slew that the read delivers (runs/eco_layout_8.rst).
+Every renewing branch of a timer event takes ``deadline_timer``, the one with nothing to resend
+included, so the late part of the cycle is unchanged. The existing select between a renewed
 and a kept deadline, which waits on the expiry, room and resend tests, only gets another data
 input. Had the nothing-to-resend branch kept now + T, that choice would have needed a new mux level
 behind the resend test. Only the timer copy is built with the select, since no other event can
@@ -131,32 +134,35 @@ A full resynthesis moves far more than the limit (824 cells more on the same flo
 ``swr_regs`` for one read bit), so the ECO must add the logic of the patch to the routed base rather
 than take a new netlist.
 
-The layout ECO on the base of record (runs/eco_layout_7.rst, sign-off in runs/eco_signoff_2.rst):
+The layout ECO on the base of record (runs/eco_layout_8.rst, sign-off in runs/eco_signoff_3.rst):
 
 =============================================== ===========================================
 Measure                                         Result
 =============================================== ===========================================
-Cells added, moved, resized, removed            237, 0, 0, 0 (207 of logic, the flop, 29
-                                                repair buffers; diodes not counted)
+Cells added, moved, resized, removed            250, 0, 11, 0 (210 of logic, the flop, 33
+                                                repair buffers, 7 buffers beside base
+                                                registers; diodes not counted)
 Scan chain with the new flop                    chain 4, 994 registers, flushes
-Antenna nets after the script's two rounds      none (122 diodes)
-New path from TIMEOUT, setup at ss              +0.037 ns
-New path from the retry count, setup at ss      -1.373 ns
-Pins over the slew limit at ss                  96, worst 1.15 ns against 1.0
-Sign-off                                        FAIL: slack, electrical, clocks
+Antenna nets after the script's three rounds    2 base nets (111 diodes)
+New path from TIMEOUT, setup at ss              meets
+New path from the retry count, setup at ss      -0.578 ns
+Pins over the slew limit at ss                  4, worst 1.057 ns against 1.0
+Sign-off                                        FAIL: antenna; open: slack, electrical, clocks
 =============================================== ===========================================
 
 Open items
 ----------
 
 * The ECO revision is not signed off. Its sign-off on the route_repair_5 base
-  (runs/eco_signoff_2.rst) passes frozen, goals (237 cells added, none moved), antennas, DRC, LVS,
-  equivalence and the function checks, and fails three checks. The retry count's path into the
-  deadline misses setup by 1.373 ns at ss: the retry count settles 9.47 ns after the edge, and
-  the retry test, its fanout and the select take 4.10 ns where about 2.7 ns are left; three
-  placements of that stretch took 4.10 to 4.94 ns (runs/eco_layout_7.rst). The path from TIMEOUT
-  meets with +0.037 ns. 96 pins exceed the 1.0 ns slew limit at ss on nets that the new logic
-  loads, and the clock-pin slew at tt is the base's.
+  (runs/eco_signoff_3.rst) passes frozen, goals (250 cells added, none moved, 11 resized in place),
+  DRC, LVS, equivalence and the function checks. The retry count's path into the deadline misses
+  setup by 0.578 ns at ss: the retry bit settles 9.37 ns after the edge, and the test, its fanout
+  and the select take 2.57 ns, 1.28 ns of it in the mux4 driving the update's inputs; three
+  layouts took -1.488, -1.373 and -0.578 ns (runs/eco_layout_6.rst, eco_layout_7.rst,
+  eco_layout_8.rst). Four pins exceed the 1.0 ns slew limit at ss on the net of one new xor2_1,
+  two base nets break an antenna ratio after the full reroute, and the clock-pin slew at tt is the
+  base's. A repair stage on the routed database (eco/followup.tcl, ``make layout-eco-followup``)
+  stalled in its router at 559 violations and is not part of the build.
 * A different form of the ECO that takes the retry count off the late path (the stored deadline
   left at now + T, the sweep's expiry test adding the extra by the record's retry count) was
   reviewed and not adopted: it breaks the interface's rules for register writes and BUSY ACKs

@@ -32,6 +32,18 @@ $(ECO_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_RESULTS)/6_0_base.odb $(ECO_LAY
 		run RUN_SCRIPT=$(CURDIR)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=6_0_layout_eco
 	test -s $@
 
+# Repair on the routed ECO database (eco/followup.tcl), a trial that is not part of layout-eco: it
+# keeps the layout ECO's 6_1_fill.odb as 6_1_layout.odb and writes 6_1_fill.odb anew. On ECO
+# layout 8 its router stalled at 559 violations, so the layout of record is the ECO's own
+# (runs/eco_layout_8.rst). Run make layout-eco afterwards with -o on 6_1_fill.odb for the GDS.
+.PHONY: layout-eco-followup
+layout-eco-followup:
+	cp $(ECO_LAYOUT_RESULTS)/6_1_fill.odb $(ECO_LAYOUT_RESULTS)/6_1_layout.odb
+	cp $(ECO_LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_LAYOUT_RESULTS)/6_1_layout.sdc
+	$(ECO_LAYOUT_ORFS) ECO_START_ODB=6_1_layout.odb ECO_START_SDC=6_1_layout.sdc \
+		run RUN_SCRIPT=$(CURDIR)/eco/followup.tcl RUN_LOG_NAME_STEM=6_0_layout_eco_followup
+	test -s $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
+
 # Port net names as in the base's finishing step
 $(ECO_LAYOUT_RESULTS)/6_final.gds: $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
 	$(ECO_LAYOUT_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/port_net_names.tcl do-6_report do-gds

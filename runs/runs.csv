@@ -55,3 +55,6 @@ eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,route_repair_5 base at 2e42a57: 233 
 eco_layout_7,layout ECO,-1.373,-369.2,0.110,,0,715442,82772,route_repair_5 base at 07d3429: prefix adders of kit cells; retry test on the mux4 S1; second repair round at 1.5 ns margin; 237 cells added; full route 4663 s; 116 and 6 diodes; no antenna net left; figures from eco_signoff_2
 eco_signoff_2,sign-off,-1.373,-369.2,0.110,,0,715442,82772,ECO on the route_repair_5 base: frozen goals antenna drc lvs equiv pass; TIMEOUT path +0.037 ns; retry count path -1.373 ns; 96 slew pins at ss; tt clock-pin slew 279.14 ps; own clock 3.543 and 0.676 ns
 clean_build_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,make -k signoff-base from an empty build folder at d7bccde: router database ecde5132 repeats; final DEF and netlist byte-equal to route_repair_5 (odb bytes differ); sign-off figures equal to signoff_6
+eco_layout_8,layout ECO,-0.578,-54.35,0.109,,0,715535,82774,route_repair_5 base at 24c1f6f: nor2/nand2 retry test; 15% slew margin in the second round; 11 start cells resized in place; 7 buffers beside base registers; 250 cells added; full route 7788 s; 101/8/2 diodes; 2 antenna nets left; figures from eco_signoff_3
+eco_signoff_3,sign-off,-0.578,-54.35,0.109,,0,715535,82774,ECO on the route_repair_5 base: frozen goals drc lvs equiv pass; retry count path -0.578 ns; 4 slew pins at ss (1.057 ns); 2 antenna nets; tt clock-pin slew 279.45 ps; own clock 3.546 and 0.671 ns
+release_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on the base of record: fails antenna slack clocks (the pending rows); ECO layout 8's release run in eco_signoff_3
