@@ -136,6 +136,8 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make views REVISION=base`, `make views REVISION=eco` | the hand-off views of one revision under build/views: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC of func and shift, with a manifest of sizes and checksums |
 | `make eco-verify` | the ECO revision's bench, coverage, mutants, BACKOFF-clear traces and the backoff runs on the base (eco/README.rst) |
 | `make layout-eco`, `make layout-eco-grt` | the layout ECO on the base's final database, to GDS or to global routing |
+| `make layout-eco-followup` | a trial repair stage on the routed ECO database (eco/followup.tcl): listed cells sized, antenna nets routed anew with jumpers and diodes; its router stalled on ECO layout 8, so it is not part of `make layout-eco` |
+| `eco/scripts/probe/select_equiv.sh`, `sta eco/scripts/probe/select_cells.tcl` | the deadline select proved equal to that of ECO layout 7 (and a wrong one told apart); cell delays of the retry test's forms at ss |
 | `make trace` | the workload's port trace against the reference table RTL |
 | `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, from the records' retry flops and through the timer copy's read of the retry count, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
 | `flow/scripts/tree_trial/run.sh PLACED_ODB PREFIX` | a trial of the engine clock tree on a placed database: insertion, skew and clock pin slew at ss with placement estimates |
