@@ -33,5 +33,25 @@ cells synthesized).
 ECO revision
 ------------
 
-The release run of ECO layout 7 is in runs/eco_signoff_2.rst (FAIL on slack, clocks and
-electrical). That of ECO layout 8 is in runs/eco_signoff_3.rst.
+``signoff run signoff/swr_engine_eco.toml -j 7 --out build/signoff/eco_release --release`` on ECO
+layout 8 (6_final.odb ``b59e8caa``, runs/eco_layout_8.rst) in its clone at commit 24c1f6f, after
+ECO sign-off 3, beside the build of the views, 28 minutes:
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, crossings, equiv, placement, grid, frozen, coverage,
+         parasitics, corners, gatesim, macros, constrained, exceptions, sdc, power, routing, ir,
+         rtl, mutants, lvs, drc, goals, record
+   FAIL  antenna      2 nets (u_sweep/prescale_count[13] on met1, net29226 on met3)
+   FAIL  electrical   4 pins over the slew limit at ss, worst 1.057 ns
+   FAIL  slack        setup/func/ss_100C_1v60: -0.57822 ns
+   FAIL  clocks       slew at tt: 279.45 ps, 99 of 8028 pins over
+   N/A   lock (no lock beside the clone), rebuilt, levels, faults
+   SIGNOFF FAIL swr_engine-eco (not signed off): 26 passed; failed: antenna, slack, clocks, electrical
+
+The failures are those of ECO sign-off 3 (runs/eco_signoff_3.rst): slack, electrical and clocks
+are the rows swr_engine-eco:slack, :electrical and :clocks of signoff/pending, and antenna the row
+swr_engine-eco:antenna that was added after that run. The release run of ECO layout 7 is in
+runs/eco_signoff_2.rst (FAIL on slack, clocks and electrical).
+
+Neither revision is released.
