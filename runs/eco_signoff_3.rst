@@ -68,3 +68,9 @@ Antenna
 Both nets are the base's: every signal net is routed anew in the ECO, and these two came out with
 a longer piece of met1 and met3 than before. The script's third antenna round gave each a diode and
 left both over the ratio. ECO layout 7 had none left after two rounds.
+
+With the row swr_engine-eco:antenna added to signoff/pending (commit f50c5ca),
+``signoff run signoff/swr_engine_eco.toml --only antenna --out build/signoff/eco_antenna_only`` on
+the same layout reads the check as open (``OPEN antenna``, the same two nets; verdict SIGNOFF
+PARTIAL, since the other checks were not run). A full run with that row would end SIGNOFF OPEN on
+the figures above; none was made.
