@@ -37,11 +37,11 @@ The ECO revision is the layout ECO of runs/eco_layout_8.rst on that base: prefix
 cells for the two capped sums, the late retry test as a nor2/nand2 tree on the mux4's second-stage
 select, two repair rounds (the second on global-route estimates, 15% under the slew limit), base
 registers that repair sizes up kept in place where fill allows, and a buffer beside each register
-whose net still reads over the target. Its sign-off (runs/eco_signoff_3.rst) passes frozen, the
-cell goal (250 added, none moved, 11 resized in place, against 250), DRC, LVS, equivalence and every
-function check. It fails on two base nets over an antenna ratio after the full reroute, and leaves
-open the path from the record's retry count through the new select (-0.578 ns, from -1.373 in
-runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from 96 pins) and the base's
+whose net still reads over the target. Its sign-off (runs/eco_signoff_3.rst, SIGNOFF OPEN)
+passes frozen, the cell goal (250 added, none moved, 11 resized in place, against 250), DRC, LVS,
+equivalence and every function check. Open: two base nets over an antenna ratio after the full
+reroute, the path from the record's retry count through the new select (-0.578 ns, from -1.373
+in runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from 96 pins) and the base's
 clock-pin slew at tt. The hand-off views of both revisions build (runs/views_3.rst,
 runs/views_5.rst); `signoff run --release` fails on both, on their open items (runs/release_1.rst).
 
@@ -99,7 +99,7 @@ Layout: runs/eco_layout_8.rst on the base of record (6_final.odb SHA-256 b59e8ca
 | DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_3 | 24c1f6f |
 | power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_3 | 24c1f6f |
 | hand-off views | build from the Makefile | as the base | views_5 | 24c1f6f |
-| routed layout and sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna; open: slack, electrical, clocks | eco_signoff_3 | 24c1f6f |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, electrical, clocks (the first run, before the antenna row, FAIL on antenna) | eco_signoff_3 | cc49cb2 |
 
 ## Layout of the repository
 
