@@ -72,7 +72,7 @@ left both over the ratio. ECO layout 7 had none left after two rounds.
 With the row swr_engine-eco:antenna added to signoff/pending (commit f50c5ca),
 ``signoff run signoff/swr_engine_eco.toml --only antenna --out build/signoff/eco_antenna_only`` on
 the same layout read the check as open (the same two nets; verdict SIGNOFF PARTIAL, the other
-checks not run). A full run at commit cc49cb2 on the same layout,
+checks not run). A full run at commit f50c5ca on the same layout,
 ``signoff run signoff/swr_engine_eco.toml -j 8 --out build/signoff/swr_engine-eco-4`` (28 minutes),
 ended ``SIGNOFF OPEN swr_engine-eco (not signed off): 26 passed; open: antenna, slack, clocks,
 electrical``, with the figures above.

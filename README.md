@@ -99,7 +99,7 @@ Layout: runs/eco_layout_8.rst on the base of record (6_final.odb SHA-256 b59e8ca
 | DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_3 | 24c1f6f |
 | power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_3 | 24c1f6f |
 | hand-off views | build from the Makefile | as the base | views_5 | 24c1f6f |
-| routed layout and sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, electrical, clocks (the first run, before the antenna row, FAIL on antenna) | eco_signoff_3 | cc49cb2 |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, electrical, clocks (the first run, before the antenna row, FAIL on antenna) | eco_signoff_3 | f50c5ca |
 
 ## Layout of the repository
 
