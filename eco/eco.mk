@@ -12,7 +12,7 @@ ECO_LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESI
 # violations and the changed nets alone at 2,235 (runs/eco_layout_3.rst).
 ECO_REROUTE ?= all
 ECO_REROUTE_MARGIN ?= 60
-ECO_ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_ROUNDS ?= 5
 ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl
 
 .PHONY: layout-eco layout-eco-grt

@@ -1102,21 +1102,49 @@ eco_step "detailed_route" {
 orfs_write_db $::env(RESULTS_DIR)/6_0_layout_eco_drt.odb
 
 # Antennas on the new wires
+# Nets over a ratio, from the checker's report: a net counts when one of its pins reads VIOLATED
+proc antenna_nets {file} {
+  check_antennas -report_file $file
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: (\S+)} $line - name]} {
+      set net $name
+    } elseif {[string match *VIOLATED* $line] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $channel
+  return $nets
+}
 eco_step "antenna repair" {
-  set violations [check_antennas]
+  set violating [antenna_nets $reports/layout_eco_antennas_round0.log]
   # Diodes need free sites, and fill goes back below
-  if {$violations > 0} {
+  if {[llength $violating] > 0} {
     remove_fillers
   }
   # The ECO's incremental global route leaves congestion where the new cells stand (GRT-0115), and
   # without -allow_congestion the guides of the diodes' nets are marked as congested, so that the
   # router stopped at once with DRT-0352 (runs/eco_layout_4.rst).
-  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+  # The router keeps the wires that a net already has and only joins a new diode to them, so a
+  # diode can land on the net above the layer whose ratio it is meant to cut: on ECO layout 8 two
+  # nets kept their violation through two more rounds with diodes beside the violating gate
+  # (runs/eco_layout_9.rst). A net that is still over a ratio after a round with its diodes loses
+  # its wires after the next repair, and the router lays it anew with the diodes as pins.
+  set previous {}
+  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [llength $violating] > 0} {incr round} {
     if {![repair_antennas -allow_congestion]} {
       break
     }
+    foreach name $violating {
+      if {[lsearch -exact $previous $name] >= 0} {
+        eco_remove_wires $name "over an antenna ratio after round [expr {$round - 1}]"
+      }
+    }
     eco_detailed_route $route_arguments
-    set violations [check_antennas]
+    set previous $violating
+    set violating [antenna_nets $reports/layout_eco_antennas_round$round.log]
+    puts "layout eco: antenna round $round leaves [llength $violating] nets over a ratio: $violating"
   }
 }
 check_antennas -report_file $reports/layout_eco_antennas.log
