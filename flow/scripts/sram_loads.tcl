@@ -1,6 +1,7 @@
 # Load on every SRAM read output against the macro's limit, at ss
 # openroad -exit flow/scripts/sram_loads.tcl, from the repository root, with ODB and FLOW_VIEWS
-# set. Placement parasitics, so the figures are estimates, not sign-off's. Fails when a read
+# set. Placement parasitics, so the figures are estimates, not sign-off's, unless SPEF names an
+# extraction of the same database. Fails when a read
 # output is over its limit, or when no read output or limit is found.
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set limits [dict create]
@@ -19,8 +20,13 @@ foreach lib [glob $::env(FLOW_VIEWS)/*_slow.lib] {
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source [file join [file dirname [info script]] set_rc.tcl]
-estimate_parasitics -placement
+# With SPEF set, the loads are read from that extraction instead of placement estimates
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source [file join [file dirname [info script]] set_rc.tcl]
+  estimate_parasitics -placement
+}
 
 set count 0
 set over 0
