@@ -11,15 +11,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dont_use_patterns [expr {[env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {}}]
-proc dont_use {name} {
-  foreach pattern $::dont_use_patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc eco_step {name body} {
   set start [clock seconds]
@@ -583,7 +574,7 @@ proc grow_in_place {inst old_master} {
 # default). On the route_repair_5 base the first alone left 185 slew pins at ss on the new cells
 # after routing (runs/eco_layout_6.rst).
 set repair_estimate placement
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.8}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 1.5}]
 # Slew repair on global-route estimates aims ECO_SLEW_MARGIN percent under the limit (15 by default).
 # On ECO layout 7, sign-off's extraction read the 96 pins over the limit 0.95 to 1.17 times as slow
 # as the global-route estimate of the same layout (median 1.06), and 1/1.17 leaves 15% of the limit
@@ -627,30 +618,19 @@ set repair_script {
   }
 
   # Setup repair sizes the new cells only: every start cell is dont_touch and no net is, so that
-  # a resized cell never meets a dont_touch net (ODB-0372). The timer copy's gates that the selects
-  # drive are the exception: on ECO layout 8 the late retry path ran from the select into an
-  # o21ai_0 of the update, 0.65 ns at ss (runs/eco_layout_9.rst). They may grow like the other
-  # start cells that repair sizes, in place or not at all.
-  set select_loads [dict create]
-  foreach i [dict keys $deadline_loads] {
-    foreach iterm [dict get $deadline_loads $i] {
-      dict set select_loads [[$iterm getInst] getName] 1
-    }
-  }
+  # a resized cell never meets a dont_touch net (ODB-0372).
   set held_insts {}
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![dict exists $select_loads [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
     }
   }
-  # Setup repair aims 2.8 ns past zero (ECO_SETUP_MARGIN). On the route_repair_5 base of record,
-  # sign-off read the late retry path through the selects 2.26 ns worse than the script's
-  # global-route estimate on ECO layout 7 (+0.890 against -1.373) and 2.49 ns worse on ECO layout 8
-  # (+1.908 against -0.578), almost all of it in the base's cells and wires ahead of the retry
-  # test, which the ECO cannot change; with 1.5 ns the repair saw that path as met and sized
-  # nothing on it (runs/eco_layout_9.rst). 2.8 covers the larger gap with 0.3 ns to spare. Only
-  # the new cells can grow, so the margin costs no cells.
+  # Setup repair aims 1.5 ns past zero (ECO_SETUP_MARGIN): sign-off read the new path 0.42 ns
+  # worse than global-route estimates on the route_repair_5 base (runs/eco_layout_6.rst), and the
+  # detailed route takes its own share. Only the new cells can grow, so the margin costs no cells:
+  # at global route a margin of 0.8 left +0.282 ns on the new paths and 1.5 left +0.890, with 237
+  # cells added either way (runs/eco_layout_7.rst).
   repair_timing -setup -sequence sizeup -setup_margin $setup_margin
   foreach inst $held_insts {
     $inst setDoNotTouch 0
@@ -663,36 +643,11 @@ set repair_script {
       lappend resized_start $inst
     }
   }
-  # Where the chosen master has no room, the sizes of the same function between the old master and
-  # the chosen one are tried, largest first: an o21ai_0 of the update that repair made o21ai_2
-  # can still become o21ai_1, which has the same width (runs/eco_layout_9.rst).
   foreach inst $resized_start {
     set old_master [$db findMaster [lindex [dict get $start_cells [$inst getName]] 0]]
     set new_master [$inst getMaster]
-    set family [regsub {_[0-9]+$} [$new_master getName] {}]
-    set sizes {}
-    foreach lib [$db getLibs] {
-      foreach master [$lib getMasters] {
-        set name [$master getName]
-        if {[regexp {^(.*)_([0-9]+)$} $name - prefix drive] && $prefix eq $family && $master ne $old_master
-            && ![dont_use $name] && [$master getWidth] <= [$new_master getWidth]
-            && [$master getHeight] == [$old_master getHeight]
-            && ([$master getWidth] > [$old_master getWidth] || $drive > [regsub {^.*_} [$old_master getName] {}])} {
-          lappend sizes [list $drive $master]
-        }
-      }
-    }
-    set kept 0
-    foreach size [lsort -integer -decreasing -index 0 $sizes] {
-      set master [lindex $size 1]
-      $inst swapMaster $master
-      if {[grow_in_place $inst $old_master]} {
-        set kept 1
-        break
-      }
-    }
-    if {$kept} {
-      puts "layout eco: start cell [$inst getName] keeps [[$inst getMaster] getName] in place (was [$old_master getName], repair chose [$new_master getName])"
+    if {[grow_in_place $inst $old_master]} {
+      puts "layout eco: start cell [$inst getName] keeps [$new_master getName] in place (was [$old_master getName])"
     } else {
       $inst swapMaster $old_master
       puts "layout eco: start cell [$inst getName] given [$old_master getName] back (repair chose [$new_master getName])"
