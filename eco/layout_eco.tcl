@@ -1126,11 +1126,12 @@ eco_step "antenna repair" {
   # The ECO's incremental global route leaves congestion where the new cells stand (GRT-0115), and
   # without -allow_congestion the guides of the diodes' nets are marked as congested, so that the
   # router stopped at once with DRT-0352 (runs/eco_layout_4.rst).
-  # The router keeps the wires that a net already has and only joins a new diode to them, so a
-  # diode can land on the net above the layer whose ratio it is meant to cut: on ECO layout 8 two
-  # nets kept their violation through two more rounds with diodes beside the violating gate
-  # (runs/eco_layout_9.rst). A net that is still over a ratio after a round with its diodes loses
-  # its wires after the next repair, and the router lays it anew with the diodes as pins.
+  # A net that is still over a ratio after a round with its diodes loses any wires it still has
+  # after the next repair, so that the router lays it anew with the diodes as pins. On ECO layout 9
+  # the repair had already cleared the wires of every such net, and the router joined the new
+  # diodes of u_sweep/prescale_count[13] beside its SCD pin through a hop on met3, outside the met1
+  # run whose ratio they were to cut. net29226 met its ratio at the fourth round, that net not at
+  # the fifth (runs/eco_layout_9.rst).
   set previous {}
   for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [llength $violating] > 0} {incr round} {
     if {![repair_antennas -allow_congestion]} {
