@@ -19,8 +19,8 @@ cts_5,clock tree,-2.047,,0.136,,,,,placement_4 after repair and legalization; th
 cts_4b,clock tree,-5.521,,0.151,,,,,the same netlist with the region at 38% and density 0.45; stopped in global routing (route_3)
 route_3,detailed route,,,,562,0,667609,82748,placement_4 and cts_5; global overflow 562 after ten extra passes; detailed routing clean after 8 iterations (52 min); 261 antenna nets; same 5_route.odb from a clean clone of 8bb4e41
 signoff_2,sign-off,-2.919,-1811,0.074,,0,667609,82748,whole command on the routed GDS with --record; antenna slack clocks electrical open; 11 checks failed only on stale pending rows; own clock check 4.742 ns and 1.610 ns at ss; scan floorplan xprop trace pass
-antenna_eco_1,antenna repair,,,,,,,,flow/scripts/antenna_eco.tcl on route_3's 5_2_route.odb: 656 diodes then DRT-1231 in detailed routing; -jumper_only inserted nothing; no database written; in-stage repair (SKIP_ANTENNA_REPAIR_POST_DRT 0): 261 to 33 nets in one round, routing clean; 6 nets after the second round; stage 1 h 43 min; not through sign-off
-signoff_2_clean,sign-off,-2.919,,0.074,,0,,82748,clean clone of 8bb4e41 (ec7ffb9 for the sign-off steps), no make arguments: same 5_route.odb; SIGNOFF OPEN, 26 passed, record 23/23; 3 h 7 min on seven cores
+antenna_eco_1,antenna repair,,,,,,,,"flow/scripts/antenna_eco.tcl on route_3's 5_2_route.odb: 656 diodes then DRT-1231 in detailed routing; -jumper_only inserted nothing; no database written; in-stage repair (SKIP_ANTENNA_REPAIR_POST_DRT 0): 261 to 33 nets in one round, routing clean; 6 nets after the second round; stage 1 h 43 min; not through sign-off"
+signoff_2_clean,sign-off,-2.919,,0.074,,0,,82748,"clean clone of 8bb4e41 (ec7ffb9 for the sign-off steps), no make arguments: same 5_route.odb; SIGNOFF OPEN, 26 passed, record 23/23; 3 h 7 min on seven cores"
 cts_6,clock tree trials,,,,,,,,flow/scripts/tree_trial/run.sh with placement estimates at ss; tree of 9d44beb against 3be4147: skew 1.426 to 1.015 ns (route_3 placement) and 1.194 to 0.813 ns (route_4 placement); insertion 4.016 ns at best; pins over 300 ps 3094 to 31
 placement_5,placement,-2.579,-620.0,,,,,,netlist of 3be4147 at density 0.40 (repository build folder); first try stopped at DPL-0033 (tie cell padding after improve_placement); figures are the tree stage's before repair; after repair 1876 endpoints and -111.4 ns; global overflow 512 (route_4)
 route_4,detailed route,-0.503,-156.4,0.150,623,0,,,netlist of 3be4147 at density 0.50; WNS and TNS after global routing with the func constraints and placement parasitics at ss (-0.769 and -680.1 at 0.40); tree-stage repair from -1.755 ns (2325 endpoints) to 948 endpoints and -87.7 ns (flow constraints); global overflow 623; detailed routing clean; antenna repair in the stage 232 to 15 to 7 to 0 nets; stage 1 h 50 min
@@ -36,7 +36,7 @@ eco_rtl_1,ECO RTL,,,,,,,,eco/backoff.patch with BACKOFF the only new flop: bench
 route_6,route,-0.490,-172.3,,0,0,,82156,clean checkout at 2cf602d with the v12 tree; stage timing after global routing (calibrated RC); routed database byte-identical in a second build; 3 antenna nets left
 route_repair_2,repair after routing,-0.363,-79.5,0.112,,6563,,,route_6 router database: repair from -0.923 ns; incremental detailed route stalled at 6563 violations; stage switched off
 eco_layout_2,layout ECO,0.751,,0.265,,2239,,,route_6 final database: 234 cells added and 0 moved; new path slack at ss on global-route estimates; incremental detailed route stalled at 2239 violations; a second try with a global route first stalled the same
-signoff_4,sign-off,-0.923,-340.2,0.112,,0,709946,82156,route_6 layout at 97fe0f5; SIGNOFF FAIL on antenna (3 nets), open slack clocks electrical; own clock check 3.509 and 0.559 ns at ss (1.304 and 0.215 at ff); retry to deadline +2.820 ns; 34 min on 8 cores
+signoff_4,sign-off,-0.923,-340.2,0.112,,0,709946,82156,"route_6 layout at 97fe0f5; SIGNOFF FAIL on antenna (3 nets), open slack clocks electrical; own clock check 3.509 and 0.559 ns at ss (1.304 and 0.215 at ff); retry to deadline +2.820 ns; 34 min on 8 cores"
 views_2,hand-off views,,,,,,,,make views REVISION=base on the route_6 layout: eleven views with read-back checks; sign-off SPEF at all corners; timing models without input driving cells
 trace_1,port traces,,,,,,,,97fe0f5: table trace 9508 cycles match dbdf99b; ECO BACKOFF clear matches the base on workload retry sync late_ack loss
 antenna_buffers_1,antenna repair after routing,,,,,106,,,route_6 router database: buf_4 at 3 SRAM data inputs; incremental route stalled at 106 shorts under the bottom SRAMs in three tries; stage switched off; rebuilt finish gives the signed 6_final.odb again
@@ -44,17 +44,20 @@ eco_layout_2b,layout ECO,,,,,2235,,,signed route_6 base with cf55f88: 761 stalle
 route_repair_3,repair after routing,-0.465,-112.617,,,0,,,bb700af on the route_6 router database: clock leaf split and early queue clocks; func repair estimate -0.054; every signal net routed anew clean; 1 antenna net; sign-off not run
 route_repair_4,repair after routing,-0.413,-35.431,0.049,,0,,,f9aa30d: early leaves beside the bypassed buffer; database read with the flow SDC alone; func setup of the stage's extraction; signoff_5
 signoff_5,sign-off,-0.413,-35.43,0.049,,0,712750,,route_repair_4 layout: clocks pass (141.25 ps); open slack electrical (3 pins) antenna (1 net); record fails on the changed setup figure; own clock check fails 3.868 ns insertion and 0.916 ns skew at ss
-eco_layout_3,layout ECO,,,,,12517,,,route_6 base: every signal net routed anew clean in 2894 s, then antenna diodes found no room; window of 11775 nets stalled at 12517
+eco_layout_3,layout ECO,,,,,12517,,,"route_6 base: every signal net routed anew clean in 2894 s, then antenna diodes found no room; window of 11775 nets stalled at 12517"
 eco_layout_4,layout ECO,,,,,0,,,route_repair_3 base: every signal net routed anew clean in 2822 s; antenna round 1 stopped at DRT-0352 after 141 diodes
 route_repair_5,repair after routing,-0.294,-23.809,0.113,,0,,,ca8233b resumed at e9ef29d: clock edits from a trial; both modes of the stage's extraction; gate buffer round stalled at 46 and was left out; signoff_6
 signoff_6,sign-off,-0.230,-11.9,0.113,,0,712337,82413,route_repair_5 layout: slew and capacitance pass; open slack antenna (1 net on met2); clocks fail (tt clock-pin slew 277.25 ps on clkbuf_4 early leaves); own clock check 3.506 ns and 0.640 ns at ss
 eco_layout_5,layout ECO,,,,,0,,,route_repair_4 base: jumpers stopped at DRT-1231 on 21 pins; without them clean in 3462 s and three antenna rounds (130 diodes) complete; 1 antenna net; sign-off counts 234 cells added
 eco_signoff_1,sign-off,-2.609,-502.1,0.045,,0,715820,82766,ECO on the route_repair_4 base at 1ba4aa1: frozen and cell goal (234) pass; 69 nets with partial parasitics from unescaped cell names; new TIMEOUT path -2.6 ns; 1 antenna net
 route_repair_6,repair after routing,-0.387,-22.049,0.072,,0,,,8c8582e: clock gates and registers over 3.40 ns on the earlier clock; slew guard at estimates; own clock 3.511 and 0.634 ns; --only clocks: 268.36 ps at tt with 177 pins over; not signed off in full
-eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,route_repair_5 base at 2e42a57: 233 cells added; clean full route 3166 s; antenna rounds 116/11/1 diodes, 1 net left; partial sign-off: frozen, parasitics and power pass, new TIMEOUT path -2.05 ns, 185 slew pins
+eco_layout_6,layout ECO,-2.051,-537.1,,,0,,,"route_repair_5 base at 2e42a57: 233 cells added; clean full route 3166 s; antenna rounds 116/11/1 diodes, 1 net left; partial sign-off: frozen, parasitics and power pass, new TIMEOUT path -2.05 ns, 185 slew pins"
 eco_layout_7,layout ECO,-1.373,-369.2,0.110,,0,715442,82772,route_repair_5 base at 07d3429: prefix adders of kit cells; retry test on the mux4 S1; second repair round at 1.5 ns margin; 237 cells added; full route 4663 s; 116 and 6 diodes; no antenna net left; figures from eco_signoff_2
 eco_signoff_2,sign-off,-1.373,-369.2,0.110,,0,715442,82772,ECO on the route_repair_5 base: frozen goals antenna drc lvs equiv pass; TIMEOUT path +0.037 ns; retry count path -1.373 ns; 96 slew pins at ss; tt clock-pin slew 279.14 ps; own clock 3.543 and 0.676 ns
 clean_build_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,make -k signoff-base from an empty build folder at d7bccde: router database ecde5132 repeats; final DEF and netlist byte-equal to route_repair_5 (odb bytes differ); sign-off figures equal to signoff_6
 eco_layout_8,layout ECO,-0.578,-54.35,0.109,,0,715535,82774,route_repair_5 base at 24c1f6f: nor2/nand2 retry test; 15% slew margin in the second round; 11 start cells resized in place; 7 buffers beside base registers; 250 cells added; full route 7788 s; 101/8/2 diodes; 2 antenna nets left; figures from eco_signoff_3
 eco_signoff_3,sign-off,-0.578,-54.35,0.109,,0,715535,82774,ECO on the route_repair_5 base: frozen goals drc lvs equiv pass; retry count path -0.578 ns; 4 slew pins at ss (1.057 ns); 2 antenna nets; tt clock-pin slew 279.45 ps; own clock 3.546 and 0.671 ns
 release_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on the base of record: fails antenna slack clocks (the pending rows); ECO layout 8's release run in eco_signoff_3
+eco_layout_9,layout ECO,-0.578,-54.35,0.109,,0,715543,82777,route_repair_5 base at 216c9b1 (run A): ECO layout 8's script with five antenna rounds that route a repeat offender anew; 250 cells added; route clean at the 44th iteration in 6092 s; 101/8/2/2/1 diodes; 1 antenna net left (prescale_count[13] met1 421.39); figures from eco_signoff_4
+eco_layout_9_b,layout ECO,,,,,,,,route_repair_5 base at aaa09b6 (run B): setup margin 2.8 ns; adder cells by fanout; select loads sized; 245 cells added and 17 resized; retry path +2.095 ns at global route; stopped in detailed routing at 8 violations after 53 iterations; not adopted
+eco_signoff_4,sign-off,-0.578,-54.35,0.109,,0,715543,82777,ECO on the route_repair_5 base: SIGNOFF OPEN; frozen goals drc lvs equiv pass; retry count path -0.578 ns; 4 slew pins at ss (1.057 ns); 1 antenna net; tt clock-pin slew 279.45 ps; own clock 3.546 and 0.672 ns
