@@ -177,8 +177,11 @@ The open items are in signoff/pending, with the run that measured each:
   cells by the stage's slew estimate read 3.511 ns, 0.634 ns and 177 pins over the slew at tt
   (runs/route_repair_6.rst): the gate's floor is read at its own clock pin rather than its
   registers, and the estimate reads the new leaves' slew far too low.
-- Base: one antenna net on met2 into a clock gate; a buffer at its pin stopped its routing round
-  (runs/route_repair_5.rst).
+- Base: one antenna net on met2 into a clock gate (422.33 against 400). Three approaches are on
+  record: the antenna rounds of the repair after routing, a buffer beside each SRAM pin over a
+  ratio on route_6 (runs/antenna_buffers_1.rst, stopped at 106 router violations) and a buffer at
+  the clock gate's pin (runs/route_repair_5.rst, stopped at 46). What limits it is the router: a
+  new cell among routed wires leaves violations that its incremental rounds do not clear.
 - Base: the retry count keeps +0.071 ns through the timer copy's read, not 1.0 ns
   (runs/retry_read_1.rst).
 - ECO: the path from the record's retry count through the retry test and the deadline select
