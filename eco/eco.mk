@@ -13,6 +13,8 @@ ECO_LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESI
 ECO_REROUTE ?= all
 ECO_REROUTE_MARGIN ?= 60
 ECO_ANTENNA_ROUNDS ?= 5
+# Rounds that put a diode under the wire of a net still over a ratio after the antenna rounds
+ECO_RUN_DIODE_ROUNDS ?= 2
 ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl
 
 .PHONY: layout-eco layout-eco-grt
@@ -28,6 +30,7 @@ $(ECO_LAYOUT_RESULTS)/6_0_base.odb: $(FLOW_RESULTS)/6_final.odb
 $(ECO_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_RESULTS)/6_0_base.odb $(ECO_LAYOUT_INPUTS)
 	rm -f $@ $(ECO_LAYOUT_RESULTS)/6_final.*
 	$(ECO_LAYOUT_ORFS) ECO_START_ODB=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+		ECO_RUN_DIODE_ROUNDS=$(ECO_RUN_DIODE_ROUNDS) \
 		ECO_REROUTE=$(ECO_REROUTE) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) \
 		run RUN_SCRIPT=$(CURDIR)/eco/layout_eco.tcl RUN_LOG_NAME_STEM=6_0_layout_eco
 	test -s $@
