@@ -134,7 +134,7 @@ A full resynthesis moves far more than the limit (824 cells more on the same flo
 ``swr_regs`` for one read bit), so the ECO must add the logic of the patch to the routed base rather
 than take a new netlist.
 
-The layout ECO on the base of record (runs/eco_layout_9.rst, sign-off in runs/eco_signoff_4.rst):
+The layout ECO on the base of record (runs/eco_layout_10.rst, sign-off in runs/eco_signoff_5.rst):
 
 =============================================== ===========================================
 Measure                                         Result
@@ -143,29 +143,32 @@ Cells added, moved, resized, removed            250, 0, 11, 0 (210 of logic, the
                                                 repair buffers, 7 buffers beside base
                                                 registers; diodes not counted)
 Scan chain with the new flop                    chain 4, 994 registers, flushes
-Antenna nets after the script's five rounds     1 base net (114 diodes)
+Antenna nets after the script's five rounds     1 base net (114 diodes), none after a diode
+                                                under its met1 run (115 diodes)
 New path from TIMEOUT, setup at ss              meets
 New path from the retry count, setup at ss      -0.578 ns
 Pins over the slew limit at ss                  4, worst 1.057 ns against 1.0
-Sign-off                                        OPEN: antenna, slack, electrical, clocks
+Sign-off                                        open: slack, electrical, clocks
 =============================================== ===========================================
 
 Open items
 ----------
 
 * The ECO revision is not signed off. Its sign-off on the route_repair_5 base
-  (runs/eco_signoff_4.rst) passes frozen, goals (250 cells added, none moved, 11 resized in place),
-  DRC, LVS, equivalence and the function checks. The retry count's path into the deadline misses
+  (runs/eco_signoff_5.rst) passes frozen, goals (250 cells added, none moved, 11 resized in place),
+  antennas, DRC, LVS, equivalence and the function checks. The retry count's path into the deadline misses
   setup by 0.578 ns at ss: the retry bit settles 9.37 ns after the edge, and the test, its fanout
   and the select take 2.57 ns, 1.28 ns of it in the mux4 driving the update's inputs; three
   layouts took -1.488, -1.373 and -0.578 ns (runs/eco_layout_6.rst, eco_layout_7.rst,
-  eco_layout_8.rst; ECO layout 9 repeats the last). A script with a setup margin from the measured
+  eco_layout_8.rst; ECO layouts 9 and 10 repeat the last). A script with a setup margin from the measured
   gap between the estimate and sign-off, the select's loads sized and the adder sized by fanout
   gained 0.19 ns at global route, and its full run stopped in its router at 8 violations
   (runs/eco_layout_9.rst, run B). Four pins exceed the 1.0 ns slew limit at ss on the net of one
-  new xor2_1, one base net breaks an antenna ratio after the full reroute (its diodes join it
-  through met3, above the met1 run they should cut), and the clock-pin slew at tt is the base's. A repair stage on the routed database (eco/followup.tcl, ``make layout-eco-followup``)
-  stalled in its router at 559 violations and is not part of the build.
+  new xor2_1, and the clock-pin slew at tt is the base's. A repair stage on the routed database
+  (eco/followup.tcl, ``make layout-eco-followup``) stalled in its router at 559 violations and is
+  not part of the build. The base net that ECO layouts 8 and 9 left over an antenna ratio (its
+  diodes beside the gate joined it through met3, above the met1 run they should cut) meets it on
+  ECO layout 10, whose script puts a diode under that run (runs/eco_layout_10.rst).
 * A different form of the ECO that takes the retry count off the late path (the stored deadline
   left at now + T, the sweep's expiry test adding the extra by the record's retry count) was
   reviewed and not adopted: it breaks the interface's rules for register writes and BUSY ACKs

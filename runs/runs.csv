@@ -61,3 +61,6 @@ release_1,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on t
 eco_layout_9,layout ECO,-0.578,-54.35,0.109,,0,715543,82777,route_repair_5 base at 216c9b1 (run A): ECO layout 8's script with five antenna rounds that route a repeat offender anew; 250 cells added; route clean at the 44th iteration in 6092 s; 101/8/2/2/1 diodes; 1 antenna net left (prescale_count[13] met1 421.39); figures from eco_signoff_4
 eco_layout_9_b,layout ECO,,,,,,,,route_repair_5 base at aaa09b6 (run B): setup margin 2.8 ns; adder cells by fanout; select loads sized; 245 cells added and 17 resized; retry path +2.095 ns at global route; stopped in detailed routing at 8 violations after 53 iterations; not adopted
 eco_signoff_4,sign-off,-0.578,-54.35,0.109,,0,715543,82777,ECO on the route_repair_5 base: SIGNOFF OPEN; frozen goals drc lvs equiv pass; retry count path -0.578 ns; 4 slew pins at ss (1.057 ns); 1 antenna net; tt clock-pin slew 279.45 ps; own clock 3.546 and 0.672 ns
+eco_layout_10,layout ECO,-0.578,-54.35,0.109,,0,715545,82778,route_repair_5 base at 650c51b: ECO layout 9's script with a diode under the longest met1 segment of the violating piece after the five rounds; ANTENNA_RUN_0 not joined with the wires kept and the net routed anew; 0 antenna nets; figures from eco_signoff_5
+eco_signoff_5,sign-off,-0.578,-54.35,0.109,,0,715545,82778,ECO layout 10: SIGNOFF FAIL only on the stale pending row swr_engine-eco:antenna (no net over a ratio; --only antenna with the new list passes); slack 4 slew pins and tt clock-pin slew open as in eco_signoff_4; own clock 3.546 and 0.672 ns
+views_7,hand-off views,,,,,,,,make views REVISION=eco on ECO layout 10 at 650c51b: eleven views with read-back checks; LEF and netlist equal to views_6; each Liberty model written alone (ff clock-to-output 0.860 ns against 2.426 at ss)

@@ -33,18 +33,19 @@ insertion and 0.04 ns of skew over). The retry count's slack through the timer c
 the specification keeps at 1.0 ns for the ECO, is +0.071 ns; the +2.974 ns given before was timed
 from the wrong start (runs/retry_read_1.rst).
 
-The ECO revision is the layout ECO of runs/eco_layout_9.rst on that base: prefix adders of kit
+The ECO revision is the layout ECO of runs/eco_layout_10.rst on that base: prefix adders of kit
 cells for the two capped sums, the late retry test as a nor2/nand2 tree on the mux4's second-stage
 select, two repair rounds (the second on global-route estimates, 15% under the slew limit), base
 registers that repair sizes up kept in place where fill allows, a buffer beside each register
-whose net still reads over the target, and five antenna rounds. Its sign-off
-(runs/eco_signoff_4.rst, SIGNOFF OPEN) passes frozen, the cell goal (250 added, none moved, 11
-resized in place, against 250), DRC, LVS, equivalence and every function check. Open: one base
-net over an antenna ratio after the full reroute (two on ECO layout 8), the path from the record's
-retry count through the new select (-0.578 ns, from -1.373 in runs/eco_signoff_2.rst), four slew
-pins on one new net (1.057 ns, from 96 pins) and the base's clock-pin slew at tt. The hand-off
-views of both revisions build (runs/views_3.rst, runs/views_6.rst); `signoff run --release` fails
-on both, on their open items (runs/release_1.rst, runs/eco_signoff_4.rst).
+whose net still reads over the target, five antenna rounds, and a diode under the violating wire
+of any net still over a ratio. Its sign-off (runs/eco_signoff_5.rst) passes frozen, the cell goal
+(250 added, none moved, 11 resized in place, against 250), antennas, DRC, LVS, equivalence and
+every function check; it read SIGNOFF FAIL only because the pending list still held the antenna
+row, which is now removed. Open: the path from the record's retry count through the new select
+(-0.578 ns, from -1.373 in runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from
+96 pins) and the base's clock-pin slew at tt. The hand-off views of both revisions build
+(runs/views_3.rst, runs/views_7.rst); `signoff run --release` fails on both revisions' open items
+(runs/release_1.rst for the base, runs/eco_signoff_4.rst for ECO layout 9).
 
 ## Targets and results
 
@@ -81,26 +82,26 @@ which each run named in the last column was made.
 
 ### ECO revision (backoff)
 
-Layout: runs/eco_layout_9.rst on the base of record (6_final.odb SHA-256 21f26e32), built at commit 216c9b1.
+Layout: runs/eco_layout_10.rst on the base of record (6_final.odb SHA-256 d8365135), built at commit 650c51b.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | BACKOFF intervals | T, 2T, 4T, 4T, capped at 4095 | 40, 80, 160, 160 ticks; capped at 4095 | eco_rtl_1 | 22bf274 |
-| BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | eco_signoff_4 (eco-trace) | 216c9b1 |
-| bench, coverage, mutants | as the base | 16/16 items with both backoff runs, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% | eco_signoff_4 | 216c9b1 |
-| new registers | one | one (BACKOFF), on an existing eng_clk leaf; scan chain 4 grows to 994 and flushes | eco_signoff_4 | 216c9b1 |
-| cells added plus moved | <= 250 | 250 added, 0 moved, 11 resized in place, 0 removed (diodes not counted) | eco_signoff_4 | 216c9b1 |
-| macros, pins, outline, clock tree, placement frozen | unchanged | unchanged (frozen passes, one clock sink added) | eco_signoff_4 | 216c9b1 |
-| engine clock setup, ss | WNS >= 0 | -0.578 ns (354 of 18,435 endpoints, all on the retry count's path through the new select); the path from TIMEOUT meets | eco_signoff_4 | 216c9b1 |
-| hold, every corner and mode | >= 0 | +0.109 ns | eco_signoff_4 | 216c9b1 |
-| engine clock insertion and skew, ss | <= 3.5 ns, <= 0.6 ns | 3.546 ns and 0.672 ns (own check); ff skew 0.237 ns | eco_signoff_4 | 216c9b1 |
-| clock slew at register clock pins, tt | <= 150 ps | 279.45 ps, 99 of 8,028 pins (the base's early leaves) | eco_signoff_4 | 216c9b1 |
-| slew and capacitance limits | none over | 4 pins over slew at ss on one new net, 1.057 ns against 1.0; capacitance none over | eco_signoff_4 | 216c9b1 |
-| antennas | none | 1 base net rerouted by the ECO (ratio 421.39 against 400 on met1; 2 nets on ECO layout 8) | eco_signoff_4 | 216c9b1 |
-| DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_4 | 216c9b1 |
-| power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_4 | 216c9b1 |
-| hand-off views | build from the Makefile | as the base | views_6 | 216c9b1 |
-| routed layout and sign-off | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, electrical, clocks; the release run fails on them | eco_signoff_4 | 216c9b1 |
+| BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | eco_signoff_5 (eco-trace) | 650c51b |
+| bench, coverage, mutants | as the base | 16/16 items with both backoff runs, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% | eco_signoff_5 | 650c51b |
+| new registers | one | one (BACKOFF), on an existing eng_clk leaf; scan chain 4 grows to 994 and flushes | eco_signoff_5 | 650c51b |
+| cells added plus moved | <= 250 | 250 added, 0 moved, 11 resized in place, 0 removed (diodes not counted) | eco_signoff_5 | 650c51b |
+| macros, pins, outline, clock tree, placement frozen | unchanged | unchanged (frozen passes, one clock sink added) | eco_signoff_5 | 650c51b |
+| engine clock setup, ss | WNS >= 0 | -0.578 ns (354 of 18,435 endpoints, all on the retry count's path through the new select); the path from TIMEOUT meets | eco_signoff_5 | 650c51b |
+| hold, every corner and mode | >= 0 | +0.109 ns | eco_signoff_5 | 650c51b |
+| engine clock insertion and skew, ss | <= 3.5 ns, <= 0.6 ns | 3.546 ns and 0.672 ns (own check); ff skew 0.237 ns | eco_signoff_5 | 650c51b |
+| clock slew at register clock pins, tt | <= 150 ps | 279.45 ps, 99 of 8,028 pins (the base's early leaves) | eco_signoff_5 | 650c51b |
+| slew and capacitance limits | none over | 4 pins over slew at ss on one new net, 1.057 ns against 1.0; capacitance none over | eco_signoff_5 | 650c51b |
+| antennas | none | none (1 base net on ECO layout 9, 2 on ECO layout 8) | eco_signoff_5 | 650c51b |
+| DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_5 | 650c51b |
+| power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_5 | 650c51b |
+| hand-off views | build from the Makefile | as the base | views_7 | 650c51b |
+| routed layout and sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks (SIGNOFF FAIL on the stale antenna row of the pending list); the release run of ECO layout 9 failed on its open items | eco_signoff_5 | 650c51b |
 
 ## Layout of the repository
 
@@ -187,8 +188,8 @@ The open items are in signoff/pending, with the run that measured each:
 - ECO: the path from the record's retry count through the retry test and the deadline select
   misses by 0.578 ns. Three layouts are on record: the test on the mux4's first-stage select
   (runs/eco_layout_6.rst, -1.488 ns), on the second-stage select with the new cells placed by their
-  neighbours (runs/eco_layout_7.rst, -1.373 ns) and as a nor2/nand2 tree (runs/eco_layout_8.rst
-  and eco_layout_9.rst, -0.578 ns). The retry bit settles 9.37 ns after the edge at ss, and the new
+  neighbours (runs/eco_layout_7.rst, -1.373 ns) and as a nor2/nand2 tree (runs/eco_layout_8.rst,
+  eco_layout_9.rst and eco_layout_10.rst, -0.578 ns). The retry bit settles 9.37 ns after the edge at ss, and the new
   logic takes 2.57 ns to the select's output, 1.28 ns of it in the mux4 driving the update's
   inputs; what limits it is the base, whose own read keeps +0.071 ns there and whose part of the
   path sign-off reads 2.49 ns slower than the script's estimate. Placing each select at its loads,
@@ -197,13 +198,13 @@ The open items are in signoff/pending, with the run that measured each:
   ECO's architecture that would take the retry count off that path (the sweep's expiry test adding
   the backoff) was reviewed and not adopted (doc/design_review.rst, Review of a sweep-side
   backoff).
-- ECO: four pins over the slew limit at ss on one new net (1.057 ns), and one base net over an
-  antenna ratio after the ECO's full reroute, whose diodes the router joins above the met1 run
-  they should cut. A repair stage on the routed database (eco/followup.tcl) stalled in its router
-  and is not part of the build (runs/eco_layout_8.rst); the adder sized by fanout is in run B of
-  runs/eco_layout_9.rst, which did not finish.
+- ECO: four pins over the slew limit at ss on one new net (1.057 ns). A repair stage on the
+  routed database (eco/followup.tcl) stalled in its router and is not part of the build
+  (runs/eco_layout_8.rst); the adder sized by fanout is in run B of runs/eco_layout_9.rst, which
+  did not finish. The base net that ECO layouts 8 and 9 left over an antenna ratio meets it on ECO
+  layout 10, with a diode under its met1 run (runs/eco_layout_10.rst).
 
 The hand-off views of the base revision were built from the route_repair_5 layout
-(runs/views_3.rst) and those of the ECO revision from ECO layout 9 (runs/views_6.rst); sign-off has
-passed neither layout, and the release runs of both fail (runs/release_1.rst,
-runs/eco_signoff_4.rst).
+(runs/views_3.rst) and those of the ECO revision from ECO layout 10 (runs/views_7.rst); sign-off has
+passed neither layout. The release runs of the base and of ECO layout 9 failed on their open items
+(runs/release_1.rst, runs/eco_signoff_4.rst); none was made on ECO layout 10.
