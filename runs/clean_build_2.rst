@@ -79,3 +79,13 @@ under build/signoff/own:
 
 The command step exits 0 on SIGNOFF OPEN, and the summary counts it as failed, since only SIGNOFF
 PASS passes it.
+
+The release run of this base is runs/release_2.rst: SIGNOFF FAIL on the same three pending rows.
+
+The ECO revision
+----------------
+
+The ECO stage started on this build's base at 03:20, beside the base's sign-off. At the time of
+writing its router had logged the same violation counts as ECO layout 10 for the iterations that
+it had run; it had not finished, and no result of it is recorded here. The ECO revision therefore
+has no ``make signoff`` from a clean checkout yet.

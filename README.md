@@ -27,8 +27,8 @@ router's database, and a final database whose DEF and netlist are byte for byte 
 of record, with the same sign-off figures (runs/clean_build_1.rst). A second clean build, of both
 revisions with `make -k -j2 signoff` from commit f6caed2 (the base's flow files unchanged since),
 repeated clean build 1 byte for byte from the router on and read the same sign-off figures; its
-release run of the base fails on the open items below, and its ECO stage had not finished when
-this was written (runs/clean_build_2.rst). Sign-off 6 passes DRC, LVS,
+release run of the base fails on the open items below (runs/release_2.rst), and its ECO stage had
+not finished when this was written (runs/clean_build_2.rst). Sign-off 6 passes DRC, LVS,
 routing, power, IR drop, slew and capacitance, equivalence, the RTL match, gate-level runs,
 crossings, structure, coverage and mutants, and the own scan flush, trace, four-state and floorplan
 checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna net, the clock-pin slew
