@@ -79,8 +79,8 @@ eco-rtl:
 	patch -s -p1 -d $(ECO_BUILD) < eco/backoff.patch
 	python3 tests/eco/write_design.py design.json $(ECO_BUILD)/rtl > $(ECO_BUILD)/design.json
 
-# The ECO revision's bench (the base bench's twelve runs, backoff and backoff_cap) and the three
-# backoff runs, backoff_edges among them, that must pass on the ECO RTL and fail on the base.
+# The base bench's twelve runs and the three backoff runs on the ECO revision. The sign-off command's
+# bench check runs only the first; backoff and backoff_cap count for it in coverage and mutants.
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --only design,bench --out $(ECO_BUILD)/signoff_bench
 	tests/eco/run_backoff.sh eco

@@ -82,14 +82,12 @@ Verification
 Target                           What it runs
 ================================ ================================================================
 ``make eco-rtl``                 the patched copy and its design description
-``make eco-bench``               the ECO bench's fourteen runs (the base bench's twelve, backoff
-                                 and backoff_cap) through ``signoff run eco/swr_engine_eco.toml
-                                 --only design,bench``, and the three backoff runs through
-                                 ``tests/eco/run_backoff.sh eco``
-``make eco-function``            the fourteen runs with coverage and mutants (backoff_edges, about
-                                 60 s, is left out there). The two backoff runs stand in the
-                                 design's bench, not in an extra bench, which a release run leaves
-                                 out (runs/release_3.rst)
+``make eco-bench``               the base bench's twelve runs through ``signoff run
+                                 eco/swr_engine_eco.toml --only design,bench``, and the three
+                                 backoff runs through ``tests/eco/run_backoff.sh eco``
+``make eco-function``            the twelve runs with coverage and mutants, for which the backoff
+                                 and backoff_cap runs count as an extra bench (backoff_edges,
+                                 about 60 s, is left out there)
 ``make eco-trace``               port traces of base and ECO RTL with BACKOFF clear, cycle for
                                  cycle (workload, retry, sync, late_ack and loss)
 ``make eco-base-backoff``        the backoff runs on the base RTL, which must fail at their first

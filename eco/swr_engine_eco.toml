@@ -14,6 +14,10 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# The directed backoff runs stand in the bench of build/eco_rtl/design.json (tests/eco/write_design.py),
-# not in an [[extra_bench]], which a release run leaves out.
-
+# directed backoff runs, beyond the twelve that the base bench holds
+[[extra_bench]]
+top = "swr_engine_tb"
+files = ["model/swr_ref_pkg.sv", "tb/swr_engine_tb.sv"]
+defines = ["SWR_BACKOFF_ECO"]
+timescale = "1ns/1ps"
+plusargs = ["+test=backoff", "+test=backoff_cap"]

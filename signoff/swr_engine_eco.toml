@@ -24,8 +24,15 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# The directed backoff runs stand in the bench of build/eco_rtl/design.json (tests/eco/write_design.py),
-# not in an [[extra_bench]], which a release run leaves out.
+# directed backoff runs, beyond the twelve that the base bench holds. The bench may have twelve runs
+# at most, so they stand here; a release run leaves an extra bench out, and there the ECO's bench,
+# coverage and mutants do not set BACKOFF (runs/release_3.rst).
+[[extra_bench]]
+top = "swr_engine_tb"
+files = ["model/swr_ref_pkg.sv", "tb/swr_engine_tb.sv"]
+defines = ["SWR_BACKOFF_ECO"]
+timescale = "1ns/1ps"
+plusargs = ["+test=backoff", "+test=backoff_cap"]
 
 # The base layout stays as it was, apart from the ECO's own cells and the fill they replace
 [frozen]
