@@ -1,5 +1,5 @@
-Clean build 2: both revisions from an empty build folder (base part)
-====================================================================
+Clean build 2: both revisions from an empty build folder
+========================================================
 
 ``make -k -j2 signoff`` in a fresh clone of commit f6caed2 with an empty build folder, seven
 threads a stage (NUM_CORES = 7, ECO_LAYOUT_CORES = 7), sign-off on eight (SIGNOFF_CORES = 8). The
@@ -85,7 +85,83 @@ The release run of this base is runs/release_2.rst: SIGNOFF FAIL on the same thr
 The ECO revision
 ----------------
 
-The ECO stage started on this build's base at 03:20, beside the base's sign-off. At the time of
-writing its router had logged the same violation counts as ECO layout 10 for the iterations that
-it had run; it had not finished, and no result of it is recorded here. The ECO revision therefore
-has no ``make signoff`` from a clean checkout yet.
+The ECO stage that started on this build's base at 03:20, beside the base's sign-off, was stopped
+by the end of that working session in its router. In the next session the clone was
+fast-forwarded to commit 5231ed0 (records only) and ``make -k -j2 signoff`` was started again; it
+was stopped by process group within five minutes, since with -j2 it would have run the base's
+steps before the ECO stage. The stage was then run on its own, ``make layout-eco`` (seven
+threads), with ``make -k signoff-base`` beside it, which read the base's figures above again
+(SIGNOFF OPEN on antenna, slack and clocks; clock check at ss 3.506 and 0.640 ns; the other steps
+pass). 6_0_base.odb, the copy of the base's final database, was up to date and was not copied
+again.
+
+The script took 3 hours 10 minutes (05:17 to 08:27: edits and global route 4 minutes, detailed
+route 1 hour 58 minutes, five antenna rounds and the diode step 68 minutes) and the finishing
+steps 4 minutes more to GDS. It repeated ECO layout 10 (runs/eco_layout_10.rst): the same change
+report (250 added, 0 moved, 11 resized, 0 removed, byte for byte), the same 71 router violation
+counts through its 44 iterations and the antenna rounds, the same antenna counts (73, 8, 2, 2, 1,
+1, 1) and the same diode, ANTENNA_RUN_0 at (1319.28, 535.84) under the met1 run of
+u_sweep/prescale_count[13], left without a wire with the net's wires kept and then routed anew, after
+which no net is over a ratio. The log's lines of the script differ only in their run times.
+
+Files against ECO layout 10, SHA-256, first eight digits:
+
+================================ ============ ============
+file                             clean 2      layout 10
+================================ ============ ============
+6_0_base.odb (start)             017da171     818d25d4
+6_0_layout_eco_grt.odb           0c464281     a3cfed72
+6_0_layout_eco_drt.odb           85b95f49     b593d324
+6_final.odb                      80a34575     d8365135
+6_final.def                      9cb0e035     9cb0e035
+6_final.v                        311fe1b8     311fe1b8
+6_final.gds                      39b1eda1     35abafee
+6_final.gds without dates        7213d823     7213d823
+================================ ============ ============
+
+The databases differ in their bytes from the start on, as the base's final databases do, while
+the DEF and the netlist are equal. The GDS files differ only in the dates that each write stamps
+into its library and structure headers: ``flow/scripts/gds_same.py``, which hashes the records with
+those dates left out, reads both as 7213d823 over 14,387,199 records, 513 of them dated. The same
+script reads the base GDS of this build, of clean build 1 and of the layout of record alike
+(78a101de), and reads a difference, exit 1, between this build's base and ECO GDS, and an error,
+exit 2, on the first 1,000 bytes of the ECO GDS.
+
+The script's diode step left a 9,121-byte congestion report named by the control character 0x04 in
+the clone's root, as it had in the clone of ECO layout 10, most likely from the step's ``global_route
+-end_incremental -allow_congestion``, which names no report file (not traced further). The file is not part of the build and
+was deleted; the step was left as it is, since a change to the script would need the ECO stage to
+be run again.
+
+The ECO revision's sign-off is ``make -k signoff-eco`` in the clone at commit eeff23c (see
+runs/release_3.rst for the two commits before it, which changed the ECO bench and took the change
+back), eight threads for the command, beside the release run of runs/release_3.rst. Together with
+the ``make layout-eco`` and ``make -k signoff-base`` above it is what ``make signoff`` runs, in
+three calls rather than one. The command reads the figures of ECO sign-off 5 (runs/eco_signoff_5.rst)
+with the antenna row gone from the pending list:
+
+.. code-block:: text
+
+   OPEN  electrical   slew at ss: 4 pins over, worst eco_backoff/sums.add_double.u11/X 1.057 ns (at most 1)
+   OPEN  slack        setup/func/ss_100C_1v60: -0.57822 ns; 354 of 18435 endpoints miss
+   OPEN  clocks       slew at tt: 279.45 ps (at most 150), 99 of 8028 pins over
+   PASS  antenna, frozen, goals, drc, lvs, equiv, rtl, bench, coverage, mutants (survivors 31, 32,
+         94 and 97, as before), gatesim and the rest
+   SIGNOFF OPEN swr_engine-eco (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: lock, rebuilt, levels, faults
+
+.. code-block:: text
+
+   FAIL eco-command          exit 0   2773 s  SIGNOFF OPEN swr_engine-eco (not signed off)
+   PASS eco-xprop            exit 0      0 s  XPROP PASS
+   PASS eco-trace            exit 0    149 s  workload 9508, retry 31811, sync 18505, late_ack 30228
+                                              and loss 13644 cycles match the base RTL
+   PASS eco-scan             exit 0     74 s  SCAN PASS
+   FAIL eco-clock-slow-func  exit 1     45 s  insertion delay 3.546 ns, limit 3.50; skew 0.672 ns, limit 0.60
+   FAIL eco-clock-slow-shift exit 1     43 s  the same
+   PASS eco-clock-fast-func  exit 0     45 s  skew 0.237 ns
+   PASS eco-clock-fast-shift exit 0     50 s  the same
+   PASS eco-floorplan        exit 0     15 s  61 passed, 0 failed
+
+The release run of this ECO revision is runs/release_3.rst: SIGNOFF FAIL on the three pending rows
+of the ECO revision.

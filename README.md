@@ -27,8 +27,11 @@ router's database, and a final database whose DEF and netlist are byte for byte 
 of record, with the same sign-off figures (runs/clean_build_1.rst). A second clean build, of both
 revisions with `make -k -j2 signoff` from commit f6caed2 (the base's flow files unchanged since),
 repeated clean build 1 byte for byte from the router on and read the same sign-off figures; its
-release run of the base fails on the open items below (runs/release_2.rst), and its ECO stage had
-not finished when this was written (runs/clean_build_2.rst). Sign-off 6 passes DRC, LVS,
+release run of the base fails on the open items below (runs/release_2.rst). Its ECO stage repeated
+ECO layout 10 (the same changes and router counts; DEF and netlist equal, GDS equal but for its
+dates), and the ECO's sign-off and release run from it read ECO sign-off 5's figures
+(runs/clean_build_2.rst, runs/release_3.rst). The build's inputs are those of commit eeff23c, and the
+commit that adds these records changes only records and the README. Sign-off 6 passes DRC, LVS,
 routing, power, IR drop, slew and capacitance, equivalence, the RTL match, gate-level runs,
 crossings, structure, coverage and mutants, and the own scan flush, trace, four-state and floorplan
 checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna net, the clock-pin slew
@@ -48,8 +51,11 @@ every function check; it read SIGNOFF FAIL only because the pending list still h
 row, which is now removed. Open: the path from the record's retry count through the new select
 (-0.578 ns, from -1.373 in runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from
 96 pins) and the base's clock-pin slew at tt. The hand-off views of both revisions build
-(runs/views_3.rst, runs/views_7.rst); `signoff run --release` fails on both revisions' open items
-(runs/release_1.rst for the base, runs/eco_signoff_4.rst for ECO layout 9).
+(runs/views_3.rst, runs/views_7.rst); `signoff run --release` from the clean build fails on both
+revisions' open items (runs/release_2.rst for the base, runs/release_3.rst for the ECO). A release
+run leaves the ECO's directed backoff runs out, since they stand in an extra bench (the bench holds
+twelve runs at most, and the base bench has twelve): there one mutant in the backoff's doubling
+survives that those runs catch (runs/release_3.rst).
 
 ## Targets and results
 
@@ -105,7 +111,8 @@ Layout: runs/eco_layout_10.rst on the base of record (6_final.odb SHA-256 d83651
 | DRC, LVS, equivalence against the ECO RTL | pass | pass | eco_signoff_5 | 650c51b |
 | power on the workload | as the base | 109.25 mW, IR drop passes | eco_signoff_5 | 650c51b |
 | hand-off views | build from the Makefile | as the base | views_7 | 650c51b |
-| routed layout and sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks (SIGNOFF FAIL on the stale antenna row of the pending list); the release run of ECO layout 9 failed on its open items | eco_signoff_5 | 650c51b |
+| routed layout and sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks (SIGNOFF FAIL on the stale antenna row of the pending list) | eco_signoff_5 | 650c51b |
+| clean build and release | `make signoff`, then `--release` | layout equal to ECO layout 10 (DEF, netlist; GDS but for dates); SIGNOFF OPEN, 27 passed; the release fails on slack, clocks and electrical, and its mutants miss timeout_double[0] stuck at 0 (27 of 30 caught), since it leaves out the backoff runs | clean_build_2, release_3 | eeff23c |
 
 ## Layout of the repository
 
@@ -207,8 +214,14 @@ The open items are in signoff/pending, with the run that measured each:
   (runs/eco_layout_8.rst); the adder sized by fanout is in run B of runs/eco_layout_9.rst, which
   did not finish. The base net that ECO layouts 8 and 9 left over an antenna ratio meets it on ECO
   layout 10, with a diode under its met1 run (runs/eco_layout_10.rst).
+- ECO bench at release: the backoff and backoff_cap runs stand in an extra bench, which a release
+  run leaves out, so there the ECO's bench, coverage and mutants do not set BACKOFF, and mutant 3
+  (u_sweep.timeout_double[0] stuck at 0) survives; backoff_cap catches it on the release's own
+  mutant bench (runs/release_3.rst). Moving both runs into the design's bench broke the design
+  check's limit of twelve runs and was taken back. Next: fold the backoff cases into the twelve
+  runs.
 
 The hand-off views of the base revision were built from the route_repair_5 layout
 (runs/views_3.rst) and those of the ECO revision from ECO layout 10 (runs/views_7.rst); sign-off has
-passed neither layout. The release runs of the base and of ECO layout 9 failed on their open items
-(runs/release_1.rst, runs/eco_signoff_4.rst); none was made on ECO layout 10.
+passed neither layout. The release runs of the base and of the ECO revision from clean build 2
+failed on their open items (runs/release_2.rst, runs/release_3.rst).
