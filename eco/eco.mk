@@ -15,7 +15,7 @@ ECO_REROUTE_MARGIN ?= 60
 ECO_ANTENNA_ROUNDS ?= 5
 # Rounds that put a diode under the wire of a net still over a ratio after the antenna rounds
 ECO_RUN_DIODE_ROUNDS ?= 2
-ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl
+ECO_LAYOUT_INPUTS = eco/layout_eco.tcl $(wildcard eco/scripts/*.sv) eco/scripts/backoff_logic.tcl flow/scripts/antenna_run.tcl
 
 .PHONY: layout-eco layout-eco-grt
 layout-eco: $(ECO_LAYOUT_RESULTS)/6_final.gds

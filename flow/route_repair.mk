@@ -10,7 +10,8 @@ ROUTE_REPAIR ?= 1
 # rows under the bottom SRAMs (runs/antenna_buffers_1.rst). The route repair above now places them.
 ANTENNA_BUFFERS ?= 0
 ROUTE_REPAIR_SCRIPT = $(CURDIR)/flow/scripts/route_repair.tcl
-ROUTE_REPAIR_FILES = flow/route_repair.mk flow/scripts/route_repair.tcl flow/scripts/clock_edits.tcl flow/scripts/antenna_buffers.tcl
+ROUTE_REPAIR_FILES = flow/route_repair.mk flow/scripts/route_repair.tcl flow/scripts/clock_edits.tcl flow/scripts/antenna_buffers.tcl \
+	flow/scripts/antenna_run.tcl
 
 export ROUTE_REPAIR_INPUT = 5_2_route_drt.odb
 export ROUTE_REPAIR_OUTPUT = 5_2_route.odb
@@ -30,6 +31,11 @@ export ROUTE_REPAIR_SETUP_MARGIN ?= 0.3
 export ROUTE_REPAIR_HOLD_MARGIN ?= 0.1
 export ROUTE_REPAIR_TNS_PERCENT ?= 100
 export ROUTE_REPAIR_ANTENNA_ROUNDS ?= 3
+# The rounds' diodes aim 10% under each ratio, since the base of record ended one net at 422 against
+# 400 (runs/signoff_6.rst). A net still over after them gets a diode under its violating run, the
+# step that cleared the same kind of net in ECO layout 10, in up to two rounds.
+export ROUTE_REPAIR_ANTENNA_MARGIN ?= 10
+export ROUTE_REPAIR_RUN_DIODE_ROUNDS ?= 2
 export ROUTE_REPAIR_ROUTE_ROUNDS ?= 5
 
 # Clock leaves whose slowest sink passes this slew at ss (ns) are split in two (0 leaves them).
@@ -39,12 +45,16 @@ export ROUTE_REPAIR_ROUTE_ROUNDS ?= 5
 export ROUTE_REPAIR_CLOCK_SLEW ?= 0.225
 export ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT ?= near
 export ROUTE_REPAIR_CLOCK_SPLIT_FRACTION ?= 0.5
-export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 1
+# Full-size drivers on split leaves: the halved ones were the clkbuf_4 leaves over the clock-pin slew
+# limit at tt in sign-off 6.
+export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 0
 # Registers clocked earlier from higher up the tree (an instance pattern, empty for none); how far
 # above the block's earliest register clock arrival their new leaves stay (ns, at ss); the delay
 # that a new leaf takes beyond the old leaf's, as the trial measured it; the new leaves' cell and
 # their most registers each (runs/route_repair_5.rst)
-export ROUTE_REPAIR_EARLY_LAUNCH ?= u_table/u_arb/queue*out_data*
+# The tree stage now gives the queue heads their early leaves (flow/scripts/clock_trunk.tcl), so the
+# pattern is empty.
+export ROUTE_REPAIR_EARLY_LAUNCH ?=
 # Registers later than this (ns at ss) get an earlier clock too (0 for none). With GATES = 1 a clock
 # gate above such a register joins them; with SLEW above 0 a new leaf keeps a larger cell where the
 # slew at its sinks passes it (ns at ss). 3.40 with both on (runs/route_repair_6.rst) came out worse

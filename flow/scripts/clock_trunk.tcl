@@ -280,9 +280,21 @@ proc lay_arms {input_net x y sinks level prefix} {
 # A clock gate weighs as much as its leaf, and an SRAM clock pin as much as four register clock pins
 set gate_weight [setting CLOCK_GATE_WEIGHT $gate_leaf_regs]
 set sram_weight [setting CLOCK_SRAM_WEIGHT 4]
+# Early group
+# The event queues' head registers launch the table's loop into the channel records, and every path
+# into them has about 2.8 ns to spare at ss (runs/clock_plan_1.rst). They stay out of the trunk's
+# sinks and get leaves of their own on first-level nets once the tree is balanced.
+set ::early_pattern [setting CLOCK_EARLY_PATTERN {u_table/u_arb/queue*.u_queue/out_data*}]
+set early_sinks {}
 set sinks {}
 foreach sink [load_sinks $port_net] {
   set inst [[lindex $sink 2] getInst]
+  if {$::early_pattern ne "" && [string match $::early_pattern [$inst getName]]} {
+    # off the port net until their leaves stand, so that the port drives only the pin buffer
+    [lindex $sink 2] disconnect
+    lappend early_sinks $sink
+    continue
+  }
   if {[dict exists $::clock_gates [$inst getName]]} {
     lappend sink $gate_weight
   } elseif {[[$inst getMaster] isBlock]} {
@@ -340,9 +352,13 @@ proc late_arrival {pin_name} {
   return $latest
 }
 
+proc clock_output {inst} {
+  expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm X]}
+}
+
 proc latest_below {inst} {
   set latest 0.0
-  foreach pin [tree_sinks [[$inst findITerm X] getNet]] {
+  foreach pin [tree_sinks [[clock_output $inst] getNet]] {
     set latest [expr {max($latest, [late_arrival $pin])}]
   }
   return $latest
@@ -350,7 +366,7 @@ proc latest_below {inst} {
 
 proc add_delay_buffer {inst name} {
   set block [ord::get_db_block]
-  set input [$inst findITerm A]
+  set input [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set input_net [$input getNet]
   lassign [$inst getLocation] x y
   set delay [add_clock_buffer $block $::delay_buffer $name $x $y $input_net]
@@ -359,13 +375,18 @@ proc add_delay_buffer {inst name} {
 }
 
 # First-level buffers, each with its second-level buffers
+# With CLOCK_LATE_GATES = 1 the clock gate copies on a first-level net are balanced as its
+# second-level buffers are, so that the channel records, which capture the table's loop, come late
+# in the window rather than up to 0.4 ns before the latest register (runs/clock_plan_1.rst).
+set late_gates [setting CLOCK_LATE_GATES 1]
 set branches [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^eng_clk_trunk_.*_first[0-9]+$} [$inst getName]]} {
     set children {}
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
       set child [$iterm getInst]
-      if {[$iterm isInputSignal] && [$child getMaster] eq $::clock_buffer} {
+      if {![$iterm isInputSignal]} continue
+      if {[$child getMaster] eq $::clock_buffer || ($late_gates && [dict exists $::clock_gates [$child getName]])} {
         lappend children $child
       }
     }
@@ -398,4 +419,60 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   puts [format "clock tree: balancing round %d, latest register %.3f ns, %d delay buffers" $round $target $added]
   if {!$added} break
+}
+
+# Early leaves
+# The early group's registers are clustered by location into leaves of at most CLOCK_EARLY_LEAF_REGS,
+# each a clkbuf_16 at its cluster's centroid on the nearest first-level net. A leaf whose registers
+# come more than CLOCK_EARLY_STEP before their goal, CLOCK_EARLY_LEAD ahead of the latest register,
+# takes a delay buffer, one a round, so that the group sits at the early end of the window and the
+# block's skew stays under its limit.
+set early_leaf_regs [setting CLOCK_EARLY_LEAF_REGS 14]
+set early_lead [setting CLOCK_EARLY_LEAD 0.40]
+set early_step [setting CLOCK_EARLY_STEP 0.1]
+set early_leaves {}
+if {[llength $early_sinks]} {
+  set firsts [dict keys $branches]
+  set index 0
+  foreach group [split_sinks $early_sinks [expr {int(ceil([llength $early_sinks] / double($early_leaf_regs)))}] 0] {
+    if {![llength $group]} continue
+    lassign [centroid $group] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach first $firsts {
+      lassign [$first getLocation] first_x first_y
+      set distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $first
+        set nearest_distance $distance
+      }
+    }
+    set leaf [add_clock_buffer $block $::clock_buffer eng_clk_early_$index $x $y [[$nearest findITerm X] getNet]]
+    move_sinks $group [[$leaf findITerm X] getNet]
+    lappend early_leaves $leaf
+    incr index
+  }
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set latest 0.0
+    foreach pin [all_registers -clock eng_clk -clock_pins] {
+      if {[string match $::early_pattern [get_full_name [get_cells -of_objects $pin]]]} continue
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set goal [expr {$latest - $early_lead}]
+    set added 0
+    set earliest 1e9
+    foreach leaf $early_leaves {
+      set arrival [latest_below $leaf]
+      set earliest [expr {min($earliest, $arrival)}]
+      if {$goal - $arrival >= $early_step} {
+        add_delay_buffer $leaf "[$leaf getName]_delay$round"
+        incr added
+      }
+    }
+    puts [format "clock tree: early leaves round %d, %d leaves, earliest %.3f ns against %.3f, %d delay buffers" \
+      $round [llength $early_leaves] $earliest $goal $added]
+    if {!$added} break
+  }
 }

@@ -433,12 +433,19 @@ if {!$resume} {
   route_repair_step "antenna repair" {
     set violations [check_antennas]
     for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
-      if {![repair_antennas]} {
+      if {![repair_antennas -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)]} {
         break
       }
       route_repair_detailed_route $route_arguments
       set violations [check_antennas]
     }
+  }
+
+  # Diodes on the run
+  source $scripts/antenna_run.tcl
+  route_repair_step "diodes on the run" {
+    antenna_run_diodes $::env(ROUTE_REPAIR_RUN_DIODE_ROUNDS) $::env(REPORTS_DIR) route_repair \
+      route_repair_detailed_route $route_arguments $scripts/supply_connect.tcl
   }
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_route_repair.log
 }
