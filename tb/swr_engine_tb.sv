@@ -2646,6 +2646,20 @@ module swr_engine_tb;
     $display("FIGURE tx_link_pct %0d", (100 * longint'(window_tx_words)) / window_cycles);
   endtask
 
+`ifdef SWR_BACKOFF_ECO
+  // The bench may hold twelve runs, so on the ECO revision basic goes on into the backoff cases and
+  // reset_fab into backoff_cap. The first body's end checks run first, then both resets and the
+  // backoff runs' own settings, so the second body starts as its run alone would.
+  task automatic start_backoff_body();
+    final_checks();
+
+    // The resets clear every record's id, which engine_reset_state keeps for the runs that reopen.
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      dut_id[c] = 0;
+    start_run(3, 100, 8, 400);
+  endtask
+
+`endif
   // Each run body sits in its own process, so the C++ compiler sees twelve moderate functions
   // rather than one that holds every run.
   bit run_started = 0;
@@ -2701,6 +2715,10 @@ module swr_engine_tb;
     wait (run_started);
     if (test_name == "basic") begin
       run_basic();
+`ifdef SWR_BACKOFF_ECO
+      start_backoff_body();
+      run_backoff();
+`endif
       run_body_done = 1;
     end
   end
@@ -2773,6 +2791,10 @@ module swr_engine_tb;
     wait (run_started);
     if (test_name == "reset_fab") begin
       run_reset_fab();
+`ifdef SWR_BACKOFF_ECO
+      start_backoff_body();
+      run_backoff_cap();
+`endif
       run_body_done = 1;
     end
   end
