@@ -13,11 +13,3 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-# directed backoff runs, beyond the twelve that the base bench holds
-[[extra_bench]]
-top = "swr_engine_tb"
-files = ["model/swr_ref_pkg.sv", "tb/swr_engine_tb.sv"]
-defines = ["SWR_BACKOFF_ECO"]
-timescale = "1ns/1ps"
-plusargs = ["+test=backoff", "+test=backoff_cap"]

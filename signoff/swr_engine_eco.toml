@@ -24,15 +24,9 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-# directed backoff runs, beyond the twelve that the base bench holds. The bench may have twelve runs
-# at most, so they stand here; a release run leaves an extra bench out, and there the ECO's bench,
-# coverage and mutants do not set BACKOFF (runs/release_3.rst).
-[[extra_bench]]
-top = "swr_engine_tb"
-files = ["model/swr_ref_pkg.sv", "tb/swr_engine_tb.sv"]
-defines = ["SWR_BACKOFF_ECO"]
-timescale = "1ns/1ps"
-plusargs = ["+test=backoff", "+test=backoff_cap"]
+# No extra bench, since a release run leaves one out. The bench define gives basic and reset_fab a
+# second body with the backoff and backoff_cap cases, so the design's twelve runs set BACKOFF
+# (runs/bench_fold_1.rst).
 
 # The base layout stays as it was, apart from the ECO's own cells and the fill they replace
 [frozen]
