@@ -79,8 +79,8 @@ eco-rtl:
 	patch -s -p1 -d $(ECO_BUILD) < eco/backoff.patch
 	python3 tests/eco/write_design.py design.json $(ECO_BUILD)/rtl > $(ECO_BUILD)/design.json
 
-# The base bench's twelve runs and the three backoff runs on the ECO revision. The sign-off command's
-# bench check runs only the first; backoff and backoff_cap count for it in coverage and mutants.
+# The twelve runs on the ECO revision, where basic and reset_fab go on into the backoff and
+# backoff_cap cases, then the three backoff runs alone
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --only design,bench --out $(ECO_BUILD)/signoff_bench
 	tests/eco/run_backoff.sh eco

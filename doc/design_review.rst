@@ -628,7 +628,7 @@ was read and not run, so the timing figure in E1 is the one in runs/eco_layout_1
      - none
      - none needed. ``+test=backoff_cap`` now also holds T 0 and 1, and ``+test=backoff_edges``
        holds 1023, 1024, 2047, 2048 and 4095. The second takes about 60 s of simulation, so it
-       runs in ``tests/eco/run_backoff.sh`` and not in the sign-off command's extra bench.
+       runs in ``tests/eco/run_backoff.sh`` and not in the sign-off command's bench.
      - the simulation of ``backoff_logic`` above, and ``backoff_case`` with T 0, 1, 1023, 1024,
        2047, 2048 and 4095, which gave every interval after the first exactly (both outside the
        repository)

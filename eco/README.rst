@@ -82,12 +82,11 @@ Verification
 Target                           What it runs
 ================================ ================================================================
 ``make eco-rtl``                 the patched copy and its design description
-``make eco-bench``               the base bench's twelve runs through ``signoff run
+``make eco-bench``               the design bench's twelve runs through ``signoff run
                                  eco/swr_engine_eco.toml --only design,bench``, and the three
-                                 backoff runs through ``tests/eco/run_backoff.sh eco``
-``make eco-function``            the twelve runs with coverage and mutants, for which the backoff
-                                 and backoff_cap runs count as an extra bench (backoff_edges,
-                                 about 60 s, is left out there)
+                                 backoff runs alone through ``tests/eco/run_backoff.sh eco``
+``make eco-function``            the twelve runs with coverage and mutants (backoff_edges, about
+                                 60 s, is left out there)
 ``make eco-trace``               port traces of base and ECO RTL with BACKOFF clear, cycle for
                                  cycle (workload, retry, sync, late_ack and loss)
 ``make eco-base-backoff``        the backoff runs on the base RTL, which must fail at their first
@@ -108,6 +107,12 @@ The bench takes the revision from the define. The basic run writes all ones to C
 0 on the base revision and 0x2 on the ECO, which then clears it again. ``+test=backoff`` and
 ``+test=backoff_cap`` measure the intervals between the sends of a lost segment, and the results
 are in runs/eco_rtl_1.rst.
+
+The design's bench may hold twelve runs, and a release run counts no extra bench, so with the
+define ``+test=basic`` goes on into the backoff cases and ``+test=reset_fab`` into the backoff_cap
+cases. Between the two bodies the bench makes the first body's end checks, then applies both resets
+and the backoff runs' settings, so the second body starts as its own run would. The runs that the
+BACKOFF-clear traces compare are left as they are (runs/bench_fold_1.rst).
 
 Results
 -------
