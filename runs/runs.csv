@@ -68,3 +68,4 @@ clean_build_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,make -k -j2 signoff fr
 release_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on the base of clean_build_2: fails antenna slack clocks (the pending rows) as release_1
 clean_build_2_eco,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,ECO stage of clean_build_2: make layout-eco on the base of clean_build_2 repeats ECO layout 10 (same change report and router counts; DEF 9cb0e035 netlist 311fe1b8 equal; GDS equal but for dates by gds_same.py); make -k signoff-eco reads eco_signoff_5 figures
 release_3,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,signoff run --release on the ECO revision of clean_build_2 at eeff23c: fails slack clocks electrical (the pending rows); the extra bench with the backoff runs is left out at release so mutant 3 (timeout_double[0] stuck at 0) survives there (27 of 30 caught)
+bench_fold_1,ECO bench,,,,,,,,c77f0e2: backoff and backoff_cap cases folded into basic and reset_fab under SWR_BACKOFF_ECO and the extra bench removed; ECO bench 12 runs 16/16 items in 24.7 s; coverage 97.2%/92.6%; mutants 28 of 30 and 18 of 20 with mutant 3 (timeout_double[0] stuck at 0) caught by reset_fab; base bench coverage and mutants unchanged; BACKOFF-clear traces identical; no gate-level or release run

@@ -52,10 +52,11 @@ row, which is now removed. Open: the path from the record's retry count through 
 (-0.578 ns, from -1.373 in runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from
 96 pins) and the base's clock-pin slew at tt. The hand-off views of both revisions build
 (runs/views_3.rst, runs/views_7.rst); `signoff run --release` from the clean build fails on both
-revisions' open items (runs/release_2.rst for the base, runs/release_3.rst for the ECO). A release
-run leaves the ECO's directed backoff runs out, since they stand in an extra bench (the bench holds
-twelve runs at most, and the base bench has twelve): there one mutant in the backoff's doubling
-survives that those runs catch (runs/release_3.rst).
+revisions' open items (runs/release_2.rst for the base, runs/release_3.rst for the ECO). Release 3
+left the ECO's directed backoff runs out, since they stood in an extra bench, and one mutant in the
+backoff's doubling survived there. The backoff cases now run inside two of the design bench's
+twelve runs (basic and reset_fab, under the ECO's bench define), and the ECO's own mutant check
+catches that mutant with no extra bench (runs/bench_fold_1.rst). No release run has been made since.
 
 ## Targets and results
 
@@ -98,7 +99,7 @@ Layout: runs/eco_layout_10.rst on the base of record (6_final.odb SHA-256 d83651
 |---|---|---|---|---|
 | BACKOFF intervals | T, 2T, 4T, 4T, capped at 4095 | 40, 80, 160, 160 ticks; capped at 4095 | eco_rtl_1 | 22bf274 |
 | BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | eco_signoff_5 (eco-trace) | 650c51b |
-| bench, coverage, mutants | as the base | 16/16 items with both backoff runs, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% | eco_signoff_5 | 650c51b |
+| bench, coverage, mutants | as the base | 16/16 items with the backoff cases inside basic and reset_fab and no extra bench, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% (timeout_double[0] stuck at 0 caught), gate-level runs not repeated | bench_fold_1 (eco_signoff_5 with the extra bench) | c77f0e2 |
 | new registers | one | one (BACKOFF), on an existing eng_clk leaf; scan chain 4 grows to 994 and flushes | eco_signoff_5 | 650c51b |
 | cells added plus moved | <= 250 | 250 added, 0 moved, 11 resized in place, 0 removed (diodes not counted) | eco_signoff_5 | 650c51b |
 | macros, pins, outline, clock tree, placement frozen | unchanged | unchanged (frozen passes, one clock sink added) | eco_signoff_5 | 650c51b |
@@ -214,12 +215,12 @@ The open items are in signoff/pending, with the run that measured each:
   (runs/eco_layout_8.rst); the adder sized by fanout is in run B of runs/eco_layout_9.rst, which
   did not finish. The base net that ECO layouts 8 and 9 left over an antenna ratio meets it on ECO
   layout 10, with a diode under its met1 run (runs/eco_layout_10.rst).
-- ECO bench at release: the backoff and backoff_cap runs stand in an extra bench, which a release
-  run leaves out, so there the ECO's bench, coverage and mutants do not set BACKOFF, and mutant 3
-  (u_sweep.timeout_double[0] stuck at 0) survives; backoff_cap catches it on the release's own
-  mutant bench (runs/release_3.rst). Moving both runs into the design's bench broke the design
-  check's limit of twelve runs and was taken back. Next: fold the backoff cases into the twelve
-  runs.
+- ECO bench at release: release 3 left out the extra bench that held the backoff and backoff_cap
+  runs, and mutant 3 (u_sweep.timeout_double[0] stuck at 0) survived there (runs/release_3.rst).
+  The cases now run as a second body of basic and reset_fab under the ECO's bench define, the extra
+  bench is removed, and the ECO's mutant check catches mutant 3 in reset_fab
+  (runs/bench_fold_1.rst). The folded runs have not run at gate level, and only the next release
+  run can show the release's figures.
 
 The hand-off views of the base revision were built from the route_repair_5 layout
 (runs/views_3.rst) and those of the ECO revision from ECO layout 10 (runs/views_7.rst); sign-off has
