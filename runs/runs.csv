@@ -64,7 +64,7 @@ eco_signoff_4,sign-off,-0.578,-54.35,0.109,,0,715543,82777,ECO on the route_repa
 eco_layout_10,layout ECO,-0.578,-54.35,0.109,,0,715545,82778,route_repair_5 base at 650c51b: ECO layout 9's script with a diode under the longest met1 segment of the violating piece after the five rounds; ANTENNA_RUN_0 not joined with the wires kept and the net routed anew; 0 antenna nets; figures from eco_signoff_5
 eco_signoff_5,sign-off,-0.578,-54.35,0.109,,0,715545,82778,ECO layout 10: SIGNOFF FAIL only on the stale pending row swr_engine-eco:antenna (no net over a ratio; --only antenna with the new list passes); slack 4 slew pins and tt clock-pin slew open as in eco_signoff_4; own clock 3.546 and 0.672 ns
 views_7,hand-off views,,,,,,,,make views REVISION=eco on ECO layout 10 at 650c51b: eleven views with read-back checks; LEF and netlist equal to views_6; each Liberty model written alone (ff clock-to-output 0.860 ns against 2.426 at ss)
-clean_build_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,make -k -j2 signoff from an empty build folder at f6caed2 (fast-forwarded to 80f11e3 for the ECO files before its ECO stage): base byte-equal to clean_build_1 from the router on (5_2_route 08d272b8; 6_final 017da171); sign-off figures equal to signoff_6; ECO stage finished in the next session (make layout-eco, then make -k signoff-eco)
+clean_build_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,"make -k -j2 signoff from an empty build folder at f6caed2 (fast-forwarded to 80f11e3 for the ECO files before its ECO stage): base byte-equal to clean_build_1 from the router on (5_2_route 08d272b8; 6_final 017da171); sign-off figures equal to signoff_6; ECO stage finished in the next session (make layout-eco, then make -k signoff-eco)"
 release_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on the base of clean_build_2: fails antenna slack clocks (the pending rows) as release_1
 clean_build_2_eco,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,ECO stage of clean_build_2: make layout-eco on the base of clean_build_2 repeats ECO layout 10 (same change report and router counts; DEF 9cb0e035 netlist 311fe1b8 equal; GDS equal but for dates by gds_same.py); make -k signoff-eco reads eco_signoff_5 figures
 release_3,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,signoff run --release on the ECO revision of clean_build_2 at eeff23c: fails slack clocks electrical (the pending rows); the extra bench with the backoff runs is left out at release so mutant 3 (timeout_double[0] stuck at 0) survives there (27 of 30 caught)
