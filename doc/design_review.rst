@@ -800,3 +800,79 @@ stays open in signoff/pending. T 0, 1, 40, 1023, 1024, 2047, 2048 and 4095 at re
 16-bit wrap, BACKOFF clear, ACKs between the raise and the grant, the retry limit and SYNC resets
 give the model's intervals under the change. PRESCALE 0, 40 channels, hold and scan were not looked
 at, and the timing and cell figures are standalone estimates.
+
+Findings on the base's closure
+------------------------------
+
+A reading of the landed records of the base of record (sign-off 6 and the repair stage of
+runs/route_repair_5.rst) gave the findings D1 to D5 on the base and E1 to E4 on the backoff ECO.
+Each row names the run that answers it. Rows that say "open" have no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - On the worst path at ss the record captures at 2.875 ns and the queue register launches at
+       3.172 ns, through an early leaf that the repair after routing shrank to a clkbuf_4 with 20
+       sinks (0.443 ns of slew). The skew costs the loop 0.297 ns, and the same leaves break the
+       clock-pin slew at tt.
+     - serious
+     - The tree stage sets a window: the queue heads on leaves of their own one stage up, clock
+       gate copies balanced so that the records come late, full-size drivers on split leaves and
+       no early-launch edit after routing.
+     - runs/clock_plan_1.rst
+   * - D2
+     - 4.70 ns of the worst path is one control net of an update copy, spread by repair into a
+       serial chain of six mixed buffers to loads in every bit slice of the records.
+     - serious
+     - A rebuild of such nets by a stage budget made every trial worse (-1.486 to -2.509 ns
+       against -1.109 ns), since each load then waits 1.2 to 1.4 ns; not in the flow.
+     - runs/clock_plan_1.rst (trials b1 to b3)
+   * - D3
+     - One antenna net ends at 422 against 400 after the repair stage's rounds, which have no
+       margin and no diode under the violating wire.
+     - minor
+     - The rounds aim 10% under each ratio, and a net still over gets a diode under its violating
+       run, the step of ECO layout 10, now shared in flow/scripts/antenna_run.tcl.
+     - runs/clock_plan_1.rst
+   * - D4
+     - The retry read into the deadline flops keeps +0.071 ns where doc/spec.rst asks 1.0 ns.
+     - serious
+     - The early queue heads of D1 move its launch; no RTL change was made.
+     - flow/scripts/retry_timing.tcl on the layout of runs/clock_plan_1.rst
+   * - D5
+     - Every repair after routing has routed all 72,332 signal nets anew (about 53 minutes).
+     - minor
+     - The clock edits that the stage made after routing now happen in the tree stage, so global
+       routing's repair starts closer; the full reroute stays, since every stage that kept the old
+       wires stopped in the router (runs/route_repair_2.rst, runs/route_repair_5.rst).
+     - runs/clock_plan_1.rst
+   * - E4
+     - A release run leaves out an extra bench, so the ECO's backoff runs were not counted and
+       mutant 3 (``u_sweep.timeout_double[0]`` stuck at 0) survived at release.
+     - serious
+     - The backoff cases run inside two of the design bench's twelve runs under the ECO's bench
+       define, and the extra bench is gone.
+     - runs/bench_fold_1.rst
+   * - E1
+     - The ECO's retry path takes 2.57 ns after the retry bit settles, 1.28 ns of it in a mux4
+       driving 88 fF.
+     - serious
+     - open: the ECO is run again on the closed base
+     - none yet
+   * - E2
+     - The xor2_1 of ``sums.add_double`` drives past the slew limit.
+     - minor
+     - open: sizes go into the ECO netlist before placement
+     - none yet
+   * - E3
+     - Router stops at a handful of violations have each been answered by rerouting everything.
+     - minor
+     - open
+     - none yet

@@ -430,10 +430,12 @@ if {!$resume} {
   }
 
   # Antennas on the new wires
+  # Without -allow_congestion the diodes' global routes are marked congested, and the router then
+  # stops at once with DRT-0352, as it did with the 10% margin (runs/clock_plan_1.rst).
   route_repair_step "antenna repair" {
     set violations [check_antennas]
     for {set round 1} {$round <= $::env(ROUTE_REPAIR_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
-      if {![repair_antennas -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN)]} {
+      if {![repair_antennas -ratio_margin $::env(ROUTE_REPAIR_ANTENNA_MARGIN) -allow_congestion]} {
         break
       }
       route_repair_detailed_route $route_arguments
