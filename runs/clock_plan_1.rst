@@ -11,7 +11,8 @@ Where the slack lies
 --------------------
 
 Each register's clock arrival and its worst slack at D and at Q were read on clean build 2's final
-database (the layout of record's DEF) with sign-off's ss and ff extractions, in func mode (flow/scripts/trials/register_slack.tcl, one corner a session, and
+database (the layout of record's DEF) with sign-off's ss and ff extractions, in func mode
+(flow/scripts/trials/register_slack.tcl, one corner a session, and
 flow/scripts/trials/register_groups.py; the clock gates are left out).
 
 .. list-table:: Register groups on the base of record (ns)
@@ -160,3 +161,103 @@ estimates at ss, -1.109 ns and 1,560 failing endpoints before):
 Each rebuilt net takes 1.2 to 1.4 ns to every load, where repair's chains reach the critical
 loads much sooner and leave the far ones late. On the worst path of b2 the loop crosses three
 rebuilt nets in a row. The rebuild is therefore not in the flow.
+
+The run
+-------
+
+``make -k signoff-base`` at commit 472eb71 in a clone whose build folder held clean build 2's
+stages up to placement, seven threads a stage, so that the flow ran from the tree stage on.
+
+.. list-table:: Setup at ss, func mode (ns)
+   :header-rows: 1
+
+   * - point
+     - clean build 2
+     - this run
+   * - tree stage, after its repair (placement estimate)
+     - -1.109
+     - -0.676
+   * - global routing, after its repair (global-route estimate)
+     - -0.446, 3,647 endpoints
+     - -0.147, 1,761 endpoints
+   * - router's database, the stage's extraction, before any repair
+     - -0.923, 1,636 endpoints
+     - -0.745, 520 endpoints
+   * - the stage's repair, estimate
+     - -0.409, 106 endpoints
+     - +0.035, 0 endpoints
+
+Global routing's repair was also run with 20% of the failing endpoints in place of 5% (a copy of
+the tree stage's database, four threads). It made exactly the same moves and ended at the same
+-0.147 ns, so the share of endpoints is not what limits it.
+
+On the router's database the window came out as planned at the early end and not at the late end
+(the stage's extraction at ss):
+
+.. code-block:: text
+
+   queue heads: 166 registers, ss arrival 2.881 to 3.130, D +2.897, Q -0.745
+   channel records: 4440 registers, ss arrival 2.991 to 3.544, D -0.682, Q +0.220
+   all other: 3367 registers, ss arrival 2.909 to 3.447, D -0.745, Q -0.100
+
+The records still spread over 0.55 ns, and the latest of them is past the 3.5 ns insertion limit.
+The worst path now ends at a table result register (``u_table/result[17]``, captured at 2.77 ns
+with the early derate), which is not in the late group, and 3.95 ns of it is one serial chain of
+six buffers on the store's write select (``u_table/_15928_``, 144 loads over 2.5 mm), the kind of
+net that D2 names.
+
+The repair stage's first start stopped in its first antenna round:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: route_repair.tcl, 451 DRT-0352
+
+With the new 10% margin the round placed more diodes, and repair_antennas without
+-allow_congestion marks the new guides congested, as the layout ECO met before
+(runs/eco_layout_4.rst). The rounds now pass -allow_congestion, and the stage ran again from the
+router's database at commit 151d58c.
+
+In the second start the stage split 29 clock leaves over 0.225 ns of slew at ss (three of them
+early leaves of the queue heads), buffered four SRAM inputs, and added 81 cells and resized 178
+in its repair, which ended at +0.035 ns and no failing endpoint by estimate. Routing every signal
+net anew took 2,196 s. The three antenna rounds placed 214, 17 and 1 diodes (156, 13 and 1 nets
+over a ratio), and one net was still over: ``u_sweep/prescale_count[13]`` at the SCD pin of
+``u_rx_pool/free_count[3]``, the net that ECO layout 10 met. The step of diodes on the run put
+``ANTENNA_RUN_0`` under its met1 run, found it unjoined after the router's pass, and routed the net
+anew, after which no net is over a ratio (740 s). The stage's own extraction then read -0.051 ns
+with 11 endpoints failing (-0.257 ns in all), hold +0.102 ns at ff, and no slew or capacitance
+pin over.
+
+Sign-off 7 (runs/signoff_7.rst) reads the same setup figure, passes antennas and the clock-pin
+slew at tt, and fails the own clock check at ss. flow/scripts/retry_timing.tcl on sign-off 7's
+extraction reads +0.168 ns through the timer copy's read of the retry count (+0.071 ns on the
+previous base) and +2.975 ns from the retry flops.
+
+.. code-block:: text
+
+   retry read to deadline: slack 0.168 ns, u_table/u_arb/queue[0].u_queue/out_data[25]$_DFFE_PN0P_/Q
+                           to u_table/u_store/windows[1569]$_DFF_PN0_/D
+
+The own clock check on sign-off 7's extraction:
+
+.. code-block:: text
+
+   sram         16     2.894     3.372
+   gated      4488     2.942     3.618
+   ungated    3453     2.760     3.446
+   FAIL eng_clk slow func: insertion delay 3.618 ns at u_table/u_store/rx_rings[827]$_DFFE_PN0P_/CLK, limit 3.50
+   FAIL eng_clk slow func: skew 0.858 ns, from u_table/u_arb/queue[3].u_queue/out_data[13]$_DFFE_PN0P_/CLK at 2.760, limit 0.60
+   PASS eng_clk fast func: skew 0.264 ns, from u_table/u_arb/queue[3].u_queue/out_data[13]$_DFFE_PN0P_/CLK at 1.029, limit 0.60
+
+The planned window was 2.894 to 3.448 ns on the tree stage's database. The extraction moved both
+ends out: the earliest queue head came 0.13 ns earlier and the latest gated record 0.17 ns later.
+Which of the split leaves carry them was not traced. The setup gain came with a skew
+that the own check does not allow, so the next tree has to plan the window narrower by the
+measured spread, or lower the trunk's insertion so that the records can stay late under 3.5 ns.
+
+What was not done: the layout has not been built from a clean checkout, no release run was made,
+the hand-off views were not rebuilt, and the layout ECO was not run on it.
+
+Files, SHA-256, first eight digits: 5_2_route_drt.odb e8eeea35, 5_2_route.odb 72d39836,
+6_final.odb fc11beed, 6_final.def 3ddacf95, 6_final.v 16973a1c, 6_final.gds 835e118a.

@@ -9,40 +9,36 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run route_repair_5](runs/route_repair_5.png)
+![routed GDS of swr_engine, run clock_plan_1](runs/clock_plan_1.png)
 
-The picture is the routed GDS of runs/route_repair_5.rst, drawn by flow/scripts/gds_picture.py:
+The picture is the routed GDS of runs/clock_plan_1.rst, drawn by flow/scripts/gds_picture.py:
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
 **Status: neither revision is signed off or released.** The base revision of record is the
-route_repair_5 layout (runs/route_repair_5.rst, sign-off 6 in runs/signoff_6.rst). It starts from
-the router's database of runs/route_6.rst, which `make signoff` built from an empty build folder
-and a second build repeated byte for byte; the repair stage after routing (flow/route_repair.mk)
-splits the clock leaves over the slew target, clocks the event queues and the latest registers from
-higher up the tree, buffers the SRAM inputs over an antenna ratio and one constant net over the
-slew limit, repairs setup with a 0.3 ns margin and routes every signal net anew. A build from a
-clean checkout of commit d7bccde, whose flow files are those of this layout, repeats it: the same
-router's database, and a final database whose DEF and netlist are byte for byte those of the layout
-of record, with the same sign-off figures (runs/clean_build_1.rst). A second clean build, of both
-revisions with `make -k -j2 signoff` from commit f6caed2 (the base's flow files unchanged since),
-repeated clean build 1 byte for byte from the router on and read the same sign-off figures; its
-release run of the base fails on the open items below (runs/release_2.rst). Its ECO stage repeated
-ECO layout 10 (the same changes and router counts; DEF and netlist equal, GDS equal but for its
-dates), and the ECO's sign-off and release run from it read ECO sign-off 5's figures
-(runs/clean_build_2.rst, runs/release_3.rst). The build's inputs are those of commit eeff23c, and the
-commit that adds these records changes only records and the README. Sign-off 6 passes DRC, LVS,
-routing, power, IR drop, slew and capacitance, equivalence, the RTL match, gate-level runs,
-crossings, structure, coverage and mutants, and the own scan flush, trace, four-state and floorplan
-checks. Open: setup at ss (-0.230 ns, from -0.923 on route_6), one antenna net, the clock-pin slew
-at tt (277 ps on early leaves that the stage made smaller), and the own clock check at ss (6 ps of
-insertion and 0.04 ns of skew over). The retry count's slack through the timer copy's read, which
-the specification keeps at 1.0 ns for the ECO, is +0.071 ns; the +2.974 ns given before was timed
-from the wrong start (runs/retry_read_1.rst).
+clock_plan_1 layout (runs/clock_plan_1.rst, sign-off 7 in runs/signoff_7.rst), built by
+`make -k signoff-base` from the tree stage on at commit 151d58c, on the synthesis, floorplan and
+placement of clean build 2, whose inputs are unchanged. The tree stage now plans the engine clock
+as a window for the table's loop: the event queues' head registers get leaves of their own one
+stage up the tree, and the clock gate copies above the channel records are balanced so that the
+records come later. The repair stage after routing no longer moves registers to earlier leaves,
+keeps full-size drivers on the leaves it splits, aims its antenna rounds 10% under each ratio and
+puts a diode under the violating wire of any net still over a ratio. Sign-off 7 passes antennas
+and the clock-pin slew at tt for the first time, with DRC, LVS, routing, power, IR drop, slew and
+capacitance, equivalence, the RTL match, gate-level runs, crossings, structure, coverage and
+mutants. Open: setup at ss (-0.051 ns on 11 endpoints, from -0.230 ns in sign-off 6) and the own
+clock check at ss (3.618 ns of insertion and 0.858 ns of skew, worse than the 3.506 and 0.640 ns of
+the previous base, since the extraction spreads the planned window wider than the tree stage's
+estimate). The retry count's slack through the timer copy's read, which the specification keeps at
+1.0 ns for the ECO, is +0.168 ns (+0.071 ns before). The previous base, the route_repair_5 layout
+(runs/route_repair_5.rst, sign-off 6), was built twice more from empty build folders, byte for
+byte from the router on (runs/clean_build_1.rst, runs/clean_build_2.rst); the new base has not yet
+been built from a clean checkout, and no release run has been made of it.
 
-The ECO revision is the layout ECO of runs/eco_layout_10.rst on that base: prefix adders of kit
-cells for the two capped sums, the late retry test as a nor2/nand2 tree on the mux4's second-stage
-select, two repair rounds (the second on global-route estimates, 15% under the slew limit), base
+The ECO revision of record is the layout ECO of runs/eco_layout_10.rst on the previous base
+(route_repair_5); `make signoff` at the current commit would run it on the new base, which has not
+been done. It has prefix adders of kit cells for the two capped sums, the late retry test as a
+nor2/nand2 tree on the mux4's second-stage select, two repair rounds (the second on global-route estimates, 15% under the slew limit), base
 registers that repair sizes up kept in place where fill allows, a buffer beside each register
 whose net still reads over the target, five antenna rounds, and a diode under the violating wire
 of any net still over a ratio. Its sign-off (runs/eco_signoff_5.rst) passes frozen, the cell goal
@@ -62,17 +58,17 @@ catches that mutant with no extra bench (runs/bench_fold_1.rst). No release run 
 
 ### Base revision
 
-Layout of record: runs/route_repair_5.rst (6_final.odb SHA-256 818d25d4). The commit is the one at
+Layout of record: runs/clock_plan_1.rst (6_final.odb SHA-256 fc11beed). The commit is the one at
 which each run named in the last column was made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.230 ns in func (182 of 18,433 endpoints, -11.9 ns in all); tt, ff and shift meet | signoff_6 | e9ef29d |
-| hold, every corner and mode | >= 0 | +0.113 ns | signoff_6 | e9ef29d |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.506 ns (own check, extracted); 1.30 ns at ff | signoff_6 | e9ef29d |
-| engine clock skew, ss | <= 0.6 ns | 0.640 ns (own check); 0.247 ns at ff; sign-off's port skew passes (0.256 ns) | signoff_6 | e9ef29d |
-| clock slew at register clock pins, tt | <= 150 ps | 277.25 ps, 86 of 8,027 pins over | signoff_6 | e9ef29d |
-| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.071 ns (ss, sign-off 6's extraction); +2.974 ns from the retry flops | retry_read_1 | the commit that adds retry_read_1 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.051 ns in func (11 of 18,433 endpoints, -0.257 ns in all); tt, ff and shift meet | signoff_7 | 151d58c |
+| hold, every corner and mode | >= 0 | HOLD_FIG | signoff_7 | 151d58c |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.618 ns (own check, extracted); 1.29 ns at ff | signoff_7 | 151d58c |
+| engine clock skew, ss | <= 0.6 ns | 0.858 ns (own check); 0.264 ns at ff; sign-off's port skew passes | signoff_7 | 151d58c |
+| clock slew at register clock pins, tt | <= 150 ps | none over | signoff_7 | 151d58c |
+| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.168 ns (ss, sign-off 7's extraction); +2.975 ns from the retry flops | clock_plan_1 | 151d58c |
 | planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,413 placed besides fill and taps | signoff_6 | e9ef29d |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_6 | e9ef29d |
@@ -93,7 +89,7 @@ which each run named in the last column was made.
 
 ### ECO revision (backoff)
 
-Layout: runs/eco_layout_10.rst on the base of record (6_final.odb SHA-256 d8365135), built at commit 650c51b.
+Layout: runs/eco_layout_10.rst on the previous base, route_repair_5 (6_final.odb SHA-256 d8365135), built at commit 650c51b.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -178,25 +174,25 @@ multi-step targets race under a parallel make. From a clean checkout on seven co
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Base: setup at ss misses by 0.230 ns in the table's loop, from an event queue into a channel
-  record (182 endpoints). Three approaches are on record: the closure changes of runs/route_6.rst
+- Base: setup at ss misses by 0.051 ns on 11 endpoints of the table's loop, from an event queue
+  into a channel record. Four approaches are on record: the closure changes of runs/route_6.rst
   (-0.923 ns), repair after routing with every net routed anew (runs/route_repair_3.rst and
-  route_repair_4.rst, -0.465 and -0.413 ns) and the clock edits chosen by a trial, with a setup
-  margin (runs/route_repair_5.rst, -0.230 ns). What is left is mostly wire: 6.93 ns of the worst
-  path's 11.49 ns sit in 13 buffers of the loop's long nets (runs/signoff_6.rst).
-- Base: the clock-pin slew at tt (277 ps on early leaves made clkbuf_4) and the own clock check at
-  ss (3.506 ns of insertion, 0.640 ns of skew). Route repair 4 passed the slew (141 ps) with setup
-  at -0.413 ns; a third run that moved clock gates above late registers and guarded the smaller
-  cells by the stage's slew estimate read 3.511 ns, 0.634 ns and 177 pins over the slew at tt
-  (runs/route_repair_6.rst): the gate's floor is read at its own clock pin rather than its
-  registers, and the estimate reads the new leaves' slew far too low.
-- Base: one antenna net on met2 into a clock gate (422.33 against 400). Three approaches are on
-  record: the antenna rounds of the repair after routing, a buffer beside each SRAM pin over a
-  ratio on route_6 (runs/antenna_buffers_1.rst, stopped at 106 router violations) and a buffer at
-  the clock gate's pin (runs/route_repair_5.rst, stopped at 46). What limits it is the router: a
-  new cell among routed wires leaves violations that its incremental rounds do not clear.
-- Base: the retry count keeps +0.071 ns through the timer copy's read, not 1.0 ns
-  (runs/retry_read_1.rst).
+  route_repair_4.rst, -0.465 and -0.413 ns), the clock edits chosen by a trial, with a setup margin
+  (runs/route_repair_5.rst, -0.230 ns), and the clock window planned in the tree stage
+  (runs/clock_plan_1.rst, -0.051 ns). A rebuild of the loop's broadcast nets by a stage budget made
+  every placement trial worse (runs/clock_plan_1.rst). On the worst path the record is still
+  clocked 0.097 ns before the queue head, so the late end of the window is the next lever; the
+  table's result registers should join the records there.
+- Base: the own clock check at ss reads 3.618 ns of insertion and 0.858 ns of skew on the new base
+  (3.506 and 0.640 ns before). The tree stage planned a window of 2.894 to 3.448 ns at placement
+  estimates, and the extraction spread it both ways: the early leaves of the queue heads, split
+  after routing, came earlier and the latest gated records later. The clock-pin slew at tt and the
+  antenna rule now pass (runs/signoff_7.rst).
+- Base: the retry count keeps +0.168 ns through the timer copy's read, not 1.0 ns
+  (runs/clock_plan_1.rst). No RTL change has been tried.
+- Base: the new layout has been built once, from the tree stage on; a clean build, its release
+  run and hand-off views are still to come, and the views of runs/views_3.rst are those of the
+  previous base.
 - ECO: the path from the record's retry count through the retry test and the deadline select
   misses by 0.578 ns. Three layouts are on record: the test on the mux4's first-stage select
   (runs/eco_layout_6.rst, -1.488 ns), on the second-stage select with the new cells placed by their
