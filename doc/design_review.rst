@@ -825,8 +825,10 @@ Each row names the run that answers it. Rows that say "open" have no run yet.
      - serious
      - The tree stage sets a window: the queue heads on leaves of their own one stage up, clock
        gate copies balanced so that the records come late, full-size drivers on split leaves and
-       no early-launch edit after routing.
-     - runs/clock_plan_1.rst
+       no early-launch edit after routing. Setup went from -0.230 to -0.051 ns and the clock-pin
+       slew at tt passes, but the extraction spread the window to 0.858 ns of skew and 3.618 ns of
+       insertion, so the own clock check is worse.
+     - runs/clock_plan_1.rst, runs/signoff_7.rst
    * - D2
      - 4.70 ns of the worst path is one control net of an update copy, spread by repair into a
        serial chain of six mixed buffers to loads in every bit slice of the records.
@@ -839,19 +841,23 @@ Each row names the run that answers it. Rows that say "open" have no run yet.
        margin and no diode under the violating wire.
      - minor
      - The rounds aim 10% under each ratio, and a net still over gets a diode under its violating
-       run, the step of ECO layout 10, now shared in flow/scripts/antenna_run.tcl.
-     - runs/clock_plan_1.rst
+       run, the step of ECO layout 10, now shared in flow/scripts/antenna_run.tcl. No net is over
+       a ratio on the new base. The rounds needed -allow_congestion once the margin added diodes.
+     - runs/clock_plan_1.rst, runs/signoff_7.rst
    * - D4
      - The retry read into the deadline flops keeps +0.071 ns where doc/spec.rst asks 1.0 ns.
      - serious
-     - The early queue heads of D1 move its launch; no RTL change was made.
+     - The early queue heads of D1 move its launch, to +0.168 ns; still open, and no RTL change was
+       made.
      - flow/scripts/retry_timing.tcl on the layout of runs/clock_plan_1.rst
    * - D5
      - Every repair after routing has routed all 72,332 signal nets anew (about 53 minutes).
      - minor
      - The clock edits that the stage made after routing now happen in the tree stage, so global
-       routing's repair starts closer; the full reroute stays, since every stage that kept the old
-       wires stopped in the router (runs/route_repair_2.rst, runs/route_repair_5.rst).
+       routing's repair starts closer (-0.147 against -0.446 ns by estimate). Repairing 20% of the
+       failing endpoints there in place of 5% made the same moves. The full reroute stays, since
+       every stage that kept the old wires stopped in the router (runs/route_repair_2.rst,
+       runs/route_repair_5.rst).
      - runs/clock_plan_1.rst
    * - E4
      - A release run leaves out an extra bench, so the ECO's backoff runs were not counted and
