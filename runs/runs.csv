@@ -69,3 +69,6 @@ release_2,sign-off,-0.230,-11.9,0.113,,0,712337,82413,signoff run --release on t
 clean_build_2_eco,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,ECO stage of clean_build_2: make layout-eco on the base of clean_build_2 repeats ECO layout 10 (same change report and router counts; DEF 9cb0e035 netlist 311fe1b8 equal; GDS equal but for dates by gds_same.py); make -k signoff-eco reads eco_signoff_5 figures
 release_3,sign-off,-0.578,-54.35,0.109,,0,7.1555e+05,,signoff run --release on the ECO revision of clean_build_2 at eeff23c: fails slack clocks electrical (the pending rows); the extra bench with the backoff runs is left out at release so mutant 3 (timeout_double[0] stuck at 0) survives there (27 of 30 caught)
 bench_fold_1,ECO bench,,,,,,,,c77f0e2: backoff and backoff_cap cases folded into basic and reset_fab under SWR_BACKOFF_ECO and the extra bench removed; ECO bench 12 runs 16/16 items in 24.7 s; coverage 97.2%/92.6%; mutants 28 of 30 and 18 of 20 with mutant 3 (timeout_double[0] stuck at 0) caught by reset_fab; base bench coverage and mutants unchanged; BACKOFF-clear traces identical; no gate-level or release run
+clock_plan_1_trials,tree stage (placement estimate),-1.571,,,,,,,tree trials t0 to t5 on clean_build_2's placement: early leaves for the queue heads and balanced gate copies took -1.796 to -1.571 ns after repair_design (skew 0.556 ns at the estimate); broadcast-net rebuild trials b1 to b3 on its tree stage -1.486 to -2.509 against -1.109 (not adopted)
+clock_plan_1,route repair,-0.051,-0.257,0.102,0,0,713627,82958,"clock window planned in the tree stage; tree stage -0.676, global route -0.147 (20% of endpoints gave the same), router database -0.745, stage estimate +0.035; first repair start stopped with DRT-0352 in its antenna round (rounds now allow congestion); diode on the run cleared the last antenna net"
+signoff_7,sign-off,-0.051,-0.257,0.102,,0,713627,82958,clock_plan_1 layout at 151d58c: antennas and tt clock slew pass; setup open (11 endpoints); own clock check 3.618 ns and 0.858 ns at ss (fails); retry read +0.168 ns; record renewed by an --only --record run

@@ -64,28 +64,28 @@ which each run named in the last column was made.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.051 ns in func (11 of 18,433 endpoints, -0.257 ns in all); tt, ff and shift meet | signoff_7 | 151d58c |
-| hold, every corner and mode | >= 0 | HOLD_FIG | signoff_7 | 151d58c |
+| hold, every corner and mode | >= 0 | +0.102 ns | signoff_7 | 151d58c |
 | engine clock insertion delay, ss | <= 3.5 ns | 3.618 ns (own check, extracted); 1.29 ns at ff | signoff_7 | 151d58c |
 | engine clock skew, ss | <= 0.6 ns | 0.858 ns (own check); 0.264 ns at ff; sign-off's port skew passes | signoff_7 | 151d58c |
 | clock slew at register clock pins, tt | <= 150 ps | none over | signoff_7 | 151d58c |
 | retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.168 ns (ss, sign-off 7's extraction); +2.975 ns from the retry flops | clock_plan_1 | 151d58c |
-| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,413 placed besides fill and taps | signoff_6 | e9ef29d |
+| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,958 placed besides fill and taps | signoff_7 | 151d58c |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
-| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_6 | e9ef29d |
+| starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_7 | 151d58c |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | route_repair_5, signoff_6 | e9ef29d |
-| antennas | none | 1 net on met2 into a clock gate (ratio 422.33 against 400) | signoff_6 | e9ef29d |
-| slew and capacitance limits | none over | none over | signoff_6 | e9ef29d |
-| power on the workload, static IR drop at ss | <= 3% per rail | 109.2 mW, 0.06% drop | signoff_6 | e9ef29d |
-| table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_6, +test=workload | e9ef29d |
-| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_6, +test=workload | e9ef29d |
-| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_6 | e9ef29d |
-| gate-level runs, equivalence, RTL match | pass | pass | signoff_6 | e9ef29d |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_6 | e9ef29d |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_6 | e9ef29d |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | clock_plan_1, signoff_7 | 151d58c |
+| antennas | none | none (one net cleared by a diode under its met1 run) | clock_plan_1, signoff_7 | 151d58c |
+| slew and capacitance limits | none over | none over | signoff_7 | 151d58c |
+| power on the workload, static IR drop at ss | <= 3% per rail | 110.0 mW, 0.06% drop | signoff_7 | 151d58c |
+| table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_7, +test=workload | 151d58c |
+| sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_7, +test=workload | 151d58c |
+| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_7 | 151d58c |
+| gate-level runs, equivalence, RTL match | pass | pass | signoff_7 | 151d58c |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_7 | 151d58c |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_7 | 151d58c |
 | cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b | trace_1 | 97fe0f5 |
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
-| hand-off views | build from the Makefile | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes | views_3 | 2e42a57 |
+| hand-off views | build from the Makefile | built for the previous base (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes); not rebuilt for this one | views_3 | 2e42a57 |
 
 ### ECO revision (backoff)
 
