@@ -221,6 +221,13 @@ module swr_engine_tb;
   bit hold_m_ready_low;
   bit watch_rx_ready = 0;
   bit rx_ready_fell = 0;
+  bit watch_waits = 0;
+  int rx_wait_run;
+  int rx_wait_longest;
+  int rx_wait_cycle;
+  int host_wait_run;
+  int host_wait_longest;
+  int host_wait_cycle;
   int busy_acks[MAX_CHANNELS];
   int acks_sent[MAX_CHANNELS];
   int last_ack_seq[MAX_CHANNELS];
@@ -923,6 +930,18 @@ module swr_engine_tb;
       fail("watchdog");
     if (watch_rx_ready && eng_rst_n && !rtr_rx_ready)
       rx_ready_fell = 1;
+    if (watch_waits && eng_rst_n) begin
+      rx_wait_run = (rtr_rx_valid && !rtr_rx_ready) ? rx_wait_run + 1 : 0;
+      host_wait_run = (s_axis_tvalid && !s_axis_tready) ? host_wait_run + 1 : 0;
+      if (rx_wait_run > rx_wait_longest) begin
+        rx_wait_longest = rx_wait_run;
+        rx_wait_cycle = cycle;
+      end
+      if (host_wait_run > host_wait_longest) begin
+        host_wait_longest = host_wait_run;
+        host_wait_cycle = cycle;
+      end
+    end
     if (!engine_running) begin
       check_reset_outputs();
     end else begin
@@ -971,6 +990,8 @@ module swr_engine_tb;
 
   bit bus_strict;
   bit bus_compare;
+  // A bus bridge outside the fabric reset keeps its transfer presented through the reset.
+  bit bus_hold_in_reset = 0;
   logic [31:0] bus_expected;
   string bus_name;
 
@@ -1020,7 +1041,7 @@ module swr_engine_tb;
     ahb_hprot <= 4'(random_range(0, 15));
     forever begin
       @(posedge fab_clk);
-      if (!fab_rst_n) begin
+      if (!fab_rst_n && !bus_hold_in_reset) begin
         bus_aborted = 1;
         ahb_hsel <= 0;
         ahb_htrans <= 2'b00;
@@ -2216,7 +2237,139 @@ module swr_engine_tb;
     wait_traffic(300000);
   endtask
 
+  // timer load
+  task automatic channel_command(int c, int op, int id);
+    reg_write(REG_CHAN_CMD, {8'h00, 8'(id), 6'h00, 2'(op), 8'(c)});
+  endtask
+
+  task automatic expect_commands(int first, int last, bit closed, int id, string after);
+    logic [31:0] value;
+    string expected = "SYNCING or FAILED";
+    if (closed)
+      expected = "CLOSED";
+    for (int c = first; c <= last; c++) begin
+      bit state_good;
+      reg_write(REG_CHAN_SEL, c);
+      reg_read(REG_CHAN_STATUS, value);
+      if (closed)
+        state_good = value[1:0] == 2'(SEND_CLOSED);
+      else
+        state_good = value[1:0] == 2'(SEND_SYNCING) || value[1:0] == 2'(SEND_FAILED);
+      if (!state_good || value[31:24] != 8'(id))
+        fail($sformatf("ch%0d CHAN_STATUS %08h after %s answered OKAY, expected %s with open id %0d", c, value,
+                       after, expected, id));
+    end
+  endtask
+
+  // Back-to-back minimal segments on rtr_rx (ACKs, which a channel that is not OPEN ignores) and
+  // one-byte host messages on the closed channels 0 to 2, each of which is discarded after its
+  // issue event.
+  task automatic grant_traffic();
+    int start = cycle;
+    rx_wait_run = 0;
+    rx_wait_longest = 0;
+    host_wait_run = 0;
+    host_wait_longest = 0;
+    watch_waits = 1;
+    for (int i = 0; i < 40; i++) begin
+      logic [31:0] words[$];
+      swr_segment ack = swr_segment::control(3 + i % (num_channels - 3), TYPE_ACK, 0, 0);
+      ack.encode(words);
+      queue_to_dut(null, 0, words, 1);
+    end
+    for (int i = 0; i < 12; i++)
+      host_message(i % 3, 1);
+    while (rx_words.size() != 0 || host_channel.size() != 0 || rtr_rx_valid || s_axis_tvalid) begin
+      if (cycle - start > 5000)
+        fail("receive and issue traffic did not complete");
+      wait_cycles(1);
+    end
+    watch_waits = 0;
+  endtask
+
+  // With PRESCALE 0 and T = 1, a SYNCING channel is expired at every visit of the sweep, so its
+  // timer event is raised in every cycle until the channels fail at RETRY_LIMIT 15. The SYNCs are
+  // kept from the far end, which never opens. Every CHAN_CMD write answered OKAY must be
+  // performed, and receive and issue events must still be granted.
+  // An event at its queue's head is granted within 6 cycles. A receive event waits in the parser
+  // while the queue is full, and it enters the queue in the cycle after the head's grant, with one
+  // more cycle for the port's registered ready, so rtr_rx_ready is low for at most 8 cycles of a
+  // waiting word. An issue event is alone in its queue, so a host beat waits at most 5 cycles
+  // longer than with no load.
+  task automatic timer_load_case();
+    localparam int RX_WAIT_LIMIT = 8;
+    logic [31:0] value;
+    int host_unloaded;
+    int rx_unloaded;
+    for (int c = 0; c < num_channels; c++)
+      block_dut_control[c] = 1;
+    tx_ready_percent = 100;
+    rx_gap_percent = 0;
+    host_gap_percent = 0;
+
+    grant_traffic();
+    host_unloaded = host_wait_longest;
+    rx_unloaded = rx_wait_longest;
+    configure(0, 1, 15);
+
+    // Open, close and open again over every channel. A close is checked before the next open,
+    // because a channel that failed in between would take that open.
+    for (int c = 0; c < num_channels; c++)
+      channel_command(c, 1, 1);
+    for (int c = 0; c < num_channels; c++)
+      channel_command(c, 2, 0);
+    expect_commands(0, num_channels - 1, 1, 1, "open 1 and close");
+    for (int c = 0; c < num_channels; c++)
+      channel_command(c, 1, 2);
+    expect_commands(0, num_channels - 1, 0, 2, "open 2");
+    for (int c = 0; c < num_channels; c++)
+      channel_command(c, 2, 0);
+    expect_commands(0, num_channels - 1, 1, 2, "open 2 and close");
+
+    // every channel opened, three closes, then traffic
+    for (int c = 0; c < num_channels; c++)
+      channel_command(c, 1, 3);
+    for (int c = 0; c < 3; c++)
+      channel_command(c, 2, 0);
+    grant_traffic();
+    reg_write(REG_CHAN_SEL, num_channels - 1);
+    reg_read(REG_CHAN_STATUS, value);
+    expect_commands(0, 2, 1, 3, "open 3 and close");
+    expect_commands(3, num_channels - 1, 0, 3, "open 3");
+    $display("timer load: longest wait of a word on rtr_rx %0d cycles (cycle %0d), of a host beat %0d cycles (cycle %0d), %0d and %0d without load",
+             rx_wait_longest, rx_wait_cycle, host_wait_longest, host_wait_cycle, rx_unloaded, host_unloaded);
+    if (rx_wait_longest > RX_WAIT_LIMIT)
+      fail($sformatf("rtr_rx_ready held low for %0d cycles under timer load up to cycle %0d, at most %0d allowed",
+                     rx_wait_longest, rx_wait_cycle, RX_WAIT_LIMIT));
+    if (host_wait_longest > host_unloaded + 5)
+      fail($sformatf("s_axis_tready held low for %0d cycles under timer load up to cycle %0d, %0d without load",
+                     host_wait_longest, host_wait_cycle, host_unloaded));
+    if (value[1:0] != 2'(SEND_SYNCING))
+      fail($sformatf("ch%0d CHAN_STATUS %08h, the timer load ended before the traffic", num_channels - 1, value));
+
+    // Every channel is closed, and the far end sees nothing until the queued SYNCs have drained.
+    for (int c = 3; c < num_channels; c++)
+      channel_command(c, 2, 0);
+    expect_commands(0, num_channels - 1, 1, 3, "close");
+    begin
+      int start = cycle;
+      for (int quiet = 0; quiet < 200; quiet = rtr_tx_valid ? 0 : quiet + 1) begin
+        if (cycle - start > 20000)
+          fail("rtr_tx never drained after the timer load");
+        wait_cycles(1);
+      end
+    end
+    for (int c = 0; c < num_channels; c++)
+      block_dut_control[c] = 0;
+    reg_write(REG_IRQ_STATUS, 1 << IRQ_CHAN_FAILED);
+    rx_gap_percent = 20;
+    host_gap_percent = 20;
+    tx_ready_percent = 85;
+  endtask
+
   task automatic run_late_ack();
+    timer_load_case();
+    configure(0, 140, 15);
     open_all(num_channels, 8'h60, 8'hE0);
     host_gap_percent = 50;
     ack_delay_low = 60;
@@ -2231,6 +2384,98 @@ module swr_engine_tb;
     host_gap_percent = 20;
     queued_close_case(3, 4);
     slot_census(8);
+  endtask
+
+  // stalled rtr_tx
+  task automatic expect_stalled_retry(int c, int stall_start);
+    logic [31:0] value;
+    reg_write(REG_CHAN_SEL, c);
+    reg_read(REG_CHAN_STATUS, value);
+    if (value[1:0] != 2'(SEND_OPEN) || value[7:4] != 1)
+      fail($sformatf("ch%0d CHAN_STATUS %08h %0d cycles into the rtr_tx stall, expected OPEN with retry 1", c, value,
+                     cycle - stall_start));
+  endtask
+
+  task automatic expect_acknowledged(int c);
+    logic [31:0] value;
+    reg_write(REG_CHAN_SEL, c);
+    reg_read(REG_CHAN_STATUS, value);
+    if (value[1:0] != 2'(SEND_OPEN) || value[7:4] != 0 || value[15:8] != value[23:16])
+      fail($sformatf("ch%0d CHAN_STATUS %08h after the stall, expected OPEN, retry 0 and the window acknowledged", c,
+                     value));
+  endtask
+
+  task automatic send_unacknowledged(int c, int length);
+    int new_before = new_sent[c];
+    block_dut_data[c] = 1;
+    host_message(c, length);
+    for (int i = 0; i < 2000 && new_sent[c] == new_before; i++)
+      wait_cycles(1);
+    if (new_sent[c] != new_before + 1)
+      fail($sformatf("ch%0d segment of %0d bytes never sent", c, length));
+  endtask
+
+  // PRESCALE 7, T = 20 (160 cycles) and RETRY_LIMIT 3, with one segment lost and rtr_tx then held
+  // for 20 timeouts. The first expiry requests one resend, whose copy then waits inside the block,
+  // so every later expiry has nothing to resend and retry stays 1. TIMEOUT is raised to 4000 near
+  // the end of the stall, so the next deadline lies far behind it and every copy that goes out
+  // after the stall was requested during it.
+  task automatic stalled_resend_case(int c, int length);
+    int stall_start;
+    int resends_before;
+    configure(7, 20, 3);
+    tx_ready_percent = 100;
+    send_unacknowledged(c, length);
+    tx_ready_percent = 0;
+    stall_start = cycle;
+    resends_before = resends_sent[c];
+    while (cycle - stall_start < 2800) begin
+      wait_cycles(500);
+      expect_stalled_retry(c, stall_start);
+    end
+    reg_write(REG_TIMEOUT, 4000);
+    wait_cycles(400);
+    expect_stalled_retry(c, stall_start);
+
+    block_dut_data[c] = 0;
+    tx_ready_percent = 100;
+    for (int i = 0; i < 2000 && resends_sent[c] == resends_before; i++)
+      wait_cycles(1);
+    wait_cycles(1000);
+    $display("stall: ch%0d segment of %0d bytes, %0d copies after a stall of %0d cycles", c, length,
+             resends_sent[c] - resends_before, cycle - stall_start);
+    if (resends_sent[c] - resends_before != 1)
+      fail($sformatf("ch%0d sent %0d copies of its %0d-byte segment after the stall, expected 1", c,
+                     resends_sent[c] - resends_before, length));
+    wait_traffic(20000);
+    expect_acknowledged(c);
+  endtask
+
+  // Two channels with a lost 16-byte segment each and a stall of 100 timeouts. Both must keep
+  // retry 1, and the far end's ACK, which comes 240 cycles after the stall, must be taken.
+  task automatic long_stall_case(int first);
+    int stall_start;
+    configure(7, 20, 3);
+    tx_ready_percent = 100;
+    send_unacknowledged(first, 16);
+    send_unacknowledged(first + 1, 16);
+    tx_ready_percent = 0;
+    stall_start = cycle;
+    while (cycle - stall_start < 16000) begin
+      wait_cycles(500);
+      expect_stalled_retry(first, stall_start);
+      expect_stalled_retry(first + 1, stall_start);
+    end
+
+    ack_delay_low = 240;
+    ack_delay_high = 240;
+    block_dut_data[first] = 0;
+    block_dut_data[first + 1] = 0;
+    tx_ready_percent = 100;
+    wait_traffic(20000);
+    expect_acknowledged(first);
+    expect_acknowledged(first + 1);
+    ack_delay_high = 0;
   endtask
 
   task automatic run_stall();
@@ -2269,6 +2514,12 @@ module swr_engine_tb;
     end
     wait_traffic(200000);
     watch_turns = 0;
+    tx_ready_percent = 85;
+
+    stalled_resend_case(10, 1);
+    stalled_resend_case(11, 100);
+    long_stall_case(12);
+    configure(3, 60, 15);
     tx_ready_percent = 85;
   endtask
 
@@ -2499,6 +2750,45 @@ module swr_engine_tb;
     end
   endtask
 
+  // A fabric reset alone of the minimum length during traffic, then a write and a read of TIMEOUT
+  // presented in each of the first fab_clk cycles after the release, from the last one in reset on.
+  task automatic fabric_release_case();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    for (int c = 0; c < 4; c++) begin
+      host_message(c, 300);
+      peer_message(c, 300);
+    end
+    wait_cycles(300);
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] written = 32'h300 | k;
+      @(posedge fab_clk);
+      #1.003;
+      fab_rst_n <= 0;
+      #(RESET_NS);
+      fab_rst_n <= 1;
+      wait_fab(k);
+      ahb_transfer(1, REG_TIMEOUT, written, 3'd2, value, error, aborted);
+      if (error || aborted)
+        fail($sformatf("write of TIMEOUT presented %0d fab_clk cycles after a fabric reset got %s", k + 1,
+                       response_name(error, aborted)));
+      reg_expect(REG_TIMEOUT, written, $sformatf("TIMEOUT written %0d fab_clk cycles after a fabric reset", k + 1));
+      @(posedge fab_clk);
+      #1.003;
+      fab_rst_n <= 0;
+      #(RESET_NS);
+      fab_rst_n <= 1;
+      wait_fab(k);
+      ahb_transfer(0, REG_TIMEOUT, 0, 3'd2, value, error, aborted);
+      if (error || aborted || value != written)
+        fail($sformatf("read of TIMEOUT presented %0d fab_clk cycles after a fabric reset got %s with %03h, expected %03h",
+                       k + 1, response_name(error, aborted), value, written));
+    end
+    wait_traffic(100000);
+    configure(3, 80, 15);
+  endtask
+
   task automatic run_reset_fab();
     logic [31:0] value;
     open_all(num_channels, 8'h13, 8'h93);
@@ -2523,6 +2813,64 @@ module swr_engine_tb;
     if (count_tx_resend != 0)
       fail("resends after a fabric reset on a clean link");
     reg_expect(REG_PRESCALE, 3, "PRESCALE after fabric reset");
+    fabric_release_case();
+  endtask
+
+  function automatic string response_name(bit error, bit aborted);
+    if (aborted)
+      return "aborted";
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // Both resets for 240 ns with a TIMEOUT write presented, the fabric released first and the
+  // engine 20 to 116 ns later in 64 steps. Each write must end with ERROR and be dropped, or end
+  // OKAY and be performed.
+  task automatic release_order_case();
+    logic [31:0] value;
+    logic [31:0] written;
+    bit error;
+    bit aborted;
+    int errors = 0;
+    for (int k = 0; k < 64; k++) begin
+      // The lag is kept to even picoseconds, so the engine's release falls on an odd one like every reset edge.
+      int lag_ps = (20000 + 96000 * k / 63) / 2 * 2;
+      written = 32'h200 | k;
+      @(posedge fab_clk);
+      #1.003;
+      engine_running = 0;
+      eng_rst_n <= 0;
+      fab_rst_n <= 0;
+      engine_reset_state();
+      bus_hold_in_reset = 1;
+      fork
+        ahb_transfer(1, REG_TIMEOUT, written, 3'd2, value, error, aborted);
+        begin
+          #240;
+          fab_rst_n <= 1;
+          #(lag_ps / 1000.0);
+          eng_rst_n <= 1;
+          @(posedge eng_clk);
+          reset_release_cycle = cycle;
+          engine_running = 1;
+        end
+      join
+      bus_hold_in_reset = 0;
+      if (aborted)
+        fail($sformatf("write of TIMEOUT held through the resets was lost, engine released %0.3f ns after the fabric",
+                       lag_ps / 1000.0));
+      wait_fab(4);
+      settle_after_engine_reset();
+      reg_read(REG_TIMEOUT, value);
+      if (error ? value != 32'h064 : value != written)
+        fail($sformatf("TIMEOUT reads %03h after its write of %03h was answered %s, engine released %0.3f ns after the fabric",
+                       value, written, response_name(error, 0), lag_ps / 1000.0));
+      errors += int'(error);
+    end
+    $display("reset order: %0d of 64 writes answered ERROR and dropped, the others performed", errors);
+    configure(3, 80, 15);
+    host_budget = -1;
   endtask
 
   // R9: each reset at its minimum length, in every cycle of a transfer
@@ -2532,6 +2880,7 @@ module swr_engine_tb;
     logic [31:0] new_value;
     bit error;
     bit aborted;
+    release_order_case();
     for (int kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 12; k++) begin
         bit write = (k % 2) == 0 || kind == 1;
