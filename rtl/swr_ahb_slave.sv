@@ -3,6 +3,8 @@
 // stays low until the acknowledge returns. Other sizes and alignments, and every access while the
 // engine is seen in reset, end with the two-cycle ERROR response. Only the handshake, the state and
 // the synchronizers are reset, so a reset on either side in mid access leaves the held words as issued.
+// After a fabric reset the engine's state is not known until its synchronizer has filled, and an
+// access taken in that time waits for it.
 module swr_ahb_slave (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -49,6 +51,8 @@ module swr_ahb_slave (
   logic        ack;
   logic        fab_rst_n_sync;
   logic        engine_in_reset;
+  logic        engine_running;
+  logic        engine_known;
   logic        fabric_in_reset;
   logic        request_synced;
   logic        ack_synced;
@@ -69,12 +73,22 @@ module swr_ahb_slave (
     .rst_n_out(fab_rst_n_sync)
   );
 
+  // Both clear to "not known" with the fabric reset, so no access starts on a stale engine state.
   swr_sync #(.WIDTH(1), .STAGES(2)) u_engine_reset_sync (
     .clk  (fab_clk),
     .rst_n(fab_rst_n_sync),
-    .d    (~eng_rst_n),
-    .q    (engine_in_reset)
+    .d    (eng_rst_n),
+    .q    (engine_running)
   );
+
+  swr_sync #(.WIDTH(1), .STAGES(2)) u_engine_known_sync (
+    .clk  (fab_clk),
+    .rst_n(fab_rst_n_sync),
+    .d    (1'b1),
+    .q    (engine_known)
+  );
+
+  assign engine_in_reset = engine_known & ~engine_running;
 
   swr_sync #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk  (fab_clk),
@@ -95,7 +109,7 @@ module swr_ahb_slave (
   // engine may still take while the fabric is in reset.
   assign accept = fab_rst_n_sync & ahb_hsel & ahb_hready & ahb_htrans[1] & ~state[1];
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00) & ~engine_in_reset;
-  assign start_request = (state == BUSY) & ~request & ~ack_synced & ~engine_in_reset;
+  assign start_request = (state == BUSY) & ~request & ~ack_synced & engine_running;
   assign complete = (state == BUSY) & request & ack_synced;
 
   // fab_clk state

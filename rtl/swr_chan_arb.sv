@@ -67,14 +67,21 @@ module swr_chan_arb
   logic [SOURCES-1:0]                    queue_take;
   logic [NUM_CHANNELS-1:0]               queue_select [SOURCES];
   event_t                                queue_event [SOURCES];
+  logic                                  timer_hold;
+  logic [1:0]                            last_other;
+  logic [1:0]                            other_order [3];
 
-  // sources in priority order
-  assign source_valid = {issue_valid, receive_valid, command_valid, timer_valid};
+  // sources, timer first
+  // After a timer grant the timer queue takes no new event while another source waits, so the timer
+  // gets at most every second cycle. An expired channel can raise an event in every cycle and would
+  // otherwise keep the other queues waiting. The sweep just stays on its channel for that cycle.
+  assign timer_hold = queue_valid[0] & (|queue_valid[SOURCES-1:1]);
+  assign source_valid = {issue_valid, receive_valid, command_valid, timer_valid & ~timer_hold};
   assign source_event[0] = timer_event;
   assign source_event[1] = command_event;
   assign source_event[2] = receive_event;
   assign source_event[3] = issue_event;
-  assign timer_ready = source_ready[0];
+  assign timer_ready = source_ready[0] & ~timer_hold;
   assign command_ready = source_ready[1];
   assign receive_ready = source_ready[2];
   assign issue_ready = source_ready[3];
@@ -129,15 +136,44 @@ module swr_chan_arb
     );
   end
 
-  // fixed priority grant
+  // grant: the timer, else command, receive and issue in turn after the last one granted
+  always_comb begin
+    case (last_other)
+      2'd1: other_order = '{2'd2, 2'd3, 2'd1};
+      2'd2: other_order = '{2'd3, 2'd1, 2'd2};
+      default: other_order = '{2'd1, 2'd2, 2'd3};
+    endcase
+  end
+
   always_comb begin
     queue_take = '0;
-    grant_select = queue_select[SOURCES-1];
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (queue_valid[s]) begin
-        queue_take = '0;
-        queue_take[s] = 1'b1;
-        grant_select = queue_select[s];
+    if (queue_valid[0]) begin
+      queue_take[0] = 1'b1;
+    end else begin
+      for (int k = 2; k >= 0; k--) begin
+        if (queue_valid[other_order[k]]) begin
+          queue_take = '0;
+          queue_take[other_order[k]] = 1'b1;
+        end
+      end
+    end
+
+    grant_select = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (queue_take[s]) begin
+        grant_select = grant_select | queue_select[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_other <= 2'd3;
+    end else begin
+      for (int s = 1; s < SOURCES; s++) begin
+        if (queue_take[s]) begin
+          last_other <= 2'(s);
+        end
       end
     end
   end

@@ -109,8 +109,8 @@ module swr_regs
     command_valid = write & (reg_addr == 12'h020) & (reg_wdata[9:8] != 2'd0) & (reg_wdata[7:0] < 8'(NUM_CHANNELS));
   end
 
-  // The table serves commands right after timer events, and a register access takes several
-  // cycles to cross, so the command queue never fills.
+  // The table grants a command within six cycles, and a register access takes longer to cross, so
+  // the command queue never fills.
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && !command_ready));
 
   // event pulses

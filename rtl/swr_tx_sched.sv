@@ -53,6 +53,7 @@ module swr_tx_sched
   localparam int NEW_DEPTH = 4;
   localparam int OUT_DEPTH = 6;
   localparam int OUT_START = 3;
+  localparam int LEAVING_DEPTH = 4;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -85,6 +86,11 @@ module swr_tx_sched
     logic [31:0] data;
   } out_entry_t;
 
+  typedef struct packed {
+    logic       data;
+    logic [5:0] slot;
+  } leaving_t;
+
   // slot bookkeeping
   logic [TX_SLOTS-1:0] complete;
   logic [TX_SLOTS-1:0] released;
@@ -95,6 +101,8 @@ module swr_tx_sched
   logic [TX_SLOTS-1:0] released_next;
   logic [TX_SLOTS-1:0] new_queued_next;
   logic [TX_SLOTS-1:0] resend_queued_next;
+  logic [TX_SLOTS-1:0] sending;
+  logic [TX_SLOTS-1:0] sending_next;
   logic [TX_SLOTS-1:0] held_next;
   logic [TX_SLOTS-1:0] free_now;
   logic                done_fire;
@@ -171,6 +179,16 @@ module swr_tx_sched
   logic        out_ready;
   logic [2:0]  eop_count;
 
+  // segments whose last word is queued, in port order
+  leaving_t    leaving [LEAVING_DEPTH];
+  leaving_t    leaving_first;
+  logic [1:0]  leaving_head;
+  logic [1:0]  leaving_tail;
+  logic [2:0]  leaving_count;
+  logic        leaving_push;
+  logic        leaving_pop;
+  logic        leaving_again;
+
   // release and free
   // Freed slots reach the pool a cycle later, which keeps the release decode out of the pool's
   // lowest-free search.
@@ -231,10 +249,11 @@ module swr_tx_sched
   assign writing_ends = done_fire | slot_return;
   assign new_push = done_fire & ~done_released;
 
-  // A resend is queued only for a complete slot that has none queued yet. Resends pushed this cycle
-  // are left out on purpose, because they belong to the timer event granted last cycle and the
-  // table never grants two timer events of one channel back to back, so resendable stays a flop.
-  assign resendable = complete & ~resend_queued;
+  // A resend is queued only for a complete slot with no copy inside the block, whether queued as new
+  // or for resend, being framed, or waiting for rtr_tx. Resends pushed this cycle are left out on
+  // purpose, because they belong to the timer event granted last cycle and the table never grants
+  // two timer events of one channel back to back, so resendable stays a flop.
+  assign resendable = complete & ~resend_queued & ~new_queued & ~sending;
   assign resend_room = bundle_count + 3'(result.valid & result.resend) < 3'(RESEND_BUNDLES);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,11 +262,13 @@ module swr_tx_sched
       released <= '0;
       new_queued <= '0;
       resend_queued <= '0;
+      sending <= '0;
       free_mask <= '0;
     end else begin
       released <= released_next & ~free_now;
       new_queued <= new_queued_next;
       resend_queued <= resend_queued_next;
+      sending <= sending_next;
       complete <= complete & ~free_now;
       free_mask <= free_now;
       if (new_push) begin
@@ -627,6 +648,59 @@ module swr_tx_sched
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(out_push && out_count == 3'(OUT_DEPTH) && !out_pop));
+
+  // copies on their way out
+  // A data segment's slot stays marked from its pick until its last word leaves on rtr_tx. A freed
+  // slot can be taken again while its old copy still waits, so the mark stays while a younger copy
+  // of the same slot is framed or queued.
+  assign leaving_push = (state == CRC) & (out_count != 3'(OUT_DEPTH));
+  assign leaving_pop = rtr_tx_valid & rtr_tx_ready & rtr_tx_eop;
+  assign leaving_first = leaving[leaving_head];
+
+  always_comb begin
+    leaving_again = in_flight & (flight_slot == leaving_first.slot);
+    for (int i = 1; i < LEAVING_DEPTH; i++) begin
+      if (3'(i) < leaving_count) begin
+        leaving_again = leaving_again | (leaving[2'(leaving_head + 2'(i))].data &
+                                         (leaving[2'(leaving_head + 2'(i))].slot == leaving_first.slot));
+      end
+    end
+
+    sending_next = sending;
+    if (leaving_pop && leaving_first.data && !leaving_again) begin
+      sending_next[leaving_first.slot] = 1'b0;
+    end
+    if (pick_data) begin
+      sending_next[pick_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaving_head <= '0;
+      leaving_tail <= '0;
+      leaving_count <= '0;
+    end else begin
+      if (leaving_push) begin
+        leaving_tail <= leaving_tail + 2'd1;
+      end
+      if (leaving_pop) begin
+        leaving_head <= leaving_head + 2'd1;
+      end
+      leaving_count <= leaving_count + 3'(leaving_push) - 3'(leaving_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaving_push) begin
+      leaving[leaving_tail] <= {in_flight, flight_slot};
+    end
+  end
+
+  // Every segment has at least two words and the output queue and register hold eight.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(leaving_push && leaving_count == 3'(LEAVING_DEPTH) && !leaving_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !leaving_pop || leaving_count != 3'd0);
 
   swr_skid #(.WIDTH(33)) u_output (
     .clk      (clk),
