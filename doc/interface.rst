@@ -821,14 +821,14 @@ The table gives the outcome of a reset in each phase of one register access.
      - The request is dropped. The access is performed once if the engine had already sampled
        it, and otherwise not at all.
      - The access ends with ERROR.
-   * - engine has performed the access, acknowledge not yet seen by the slave
+   * - engine has performed the access, acknowledge not yet in the slave's synchronizer
      - The access has been performed once, exactly as issued.
-     - The access ends with ERROR. A write may or may not have been performed, and the reset
-       clears it either way.
-   * - slave has ended the transfer, acknowledge still high
-     - The transfer is complete. The next access waits for the acknowledge to fall.
-     - The transfer is complete. The next access gets ERROR until the slave sees the engine out of
-       reset.
+     - The access ends with ERROR, and the reset clears the write.
+   * - acknowledge in the slave's synchronizer, or transfer ended
+     - The access has been performed once, exactly as issued. The next access waits for the
+       acknowledge to fall.
+     - The transfer ends OKAY, up to three ``fab_clk`` cycles after the reset began. The reset
+       clears a write, and the next access gets ERROR until the slave sees the engine out of reset.
 
 Requests that meet
 ------------------
