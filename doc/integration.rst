@@ -329,8 +329,9 @@ The route between two engines must deliver the segments of one channel in order.
 segments or corrupt them, and it may duplicate a segment into copies that follow each other. The
 engine copes with these, because it checks the CRC, parks the segments that follow a lost one and
 resends what is not acknowledged. The engine never holds ``rtr_rx_ready`` low for want of buffer
-space, so control segments keep flowing. It drops ready only on a CRC word, and only while its
-receive event queue is full.
+space, so control segments keep flowing. It drops ready only while a CRC word waits for room in its
+receive event queue, and the port then shows ready low from the second word of the following
+segment.
 
 Scan and test controls
 ----------------------
