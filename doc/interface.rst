@@ -294,7 +294,7 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
      - oldest = a, the slots of the acknowledged numbers are released, acknowledge bitmap = the
        ACK's bitmap. If oldest moved, retry = 0 and the timer is armed with deadline = now + T
        while the window is not empty, else disarmed. If the ACK has BUSY set, retry = 0 as well,
-       and the timer follows the rule above.
+       and the deadline changes only when oldest moves.
      - OPEN
    * - OPEN
      - any other ACK (stale)
@@ -328,9 +328,9 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
        ``tlast``
      - CLOSED
 
-An ACK with seq equal to oldest moves nothing, so it only replaces the bitmap and leaves retry and
-the timer as they are, unless BUSY is set. The fail test uses >=, so lowering RETRY_LIMIT below a
-running count fails the channel at its next expiry. Only the cumulative number releases slots. The
+An ACK with seq equal to oldest moves nothing, so it only replaces the bitmap (and clears retry
+when BUSY is set) and leaves the timer as it is. The fail test uses >=, so lowering RETRY_LIMIT
+below a running count fails the channel at its next expiry. Only the cumulative number releases slots. The
 acknowledge bitmap only suppresses resends. On entry to FAILED, IRQ_STATUS.CHAN_FAILED and the
 channel's FAILED_MAP bit are set, the window is aborted and the timer is disarmed, and host messages
 for the channel are discarded from then on. A window is aborted by releasing the slots of every
