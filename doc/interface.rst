@@ -142,6 +142,9 @@ discarded.
      - The rest of the message is accepted and discarded through ``tlast`` at one beat per cycle.
        HOST_DISCARDS counts the message once and IRQ_STATUS.HOST_DISCARD is set.
 
+The segmenter takes a slot before it raises the issue event, so while none is free it holds
+``s_axis_tready`` low, whatever the channel or ``tdest``.
+
 Each channel has a transmit message-open bit. The segmenter cannot know at an issue event whether
 the segment will be the last one, so the event carries only a flag that marks the first segment of
 a message. The grant of a first segment sets the bit, and only an abort of the window (failure,
