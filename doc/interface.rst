@@ -424,10 +424,12 @@ ONLY is delivered or an abort beat is sent. The order of types is not checked on
 inside an open message or a MIDDLE without a FIRST is delivered as it comes.
 
 Every accepted or duplicate data segment makes an ACK pending for its channel. The ACK builder
-sends at most one ACK per pending channel and builds it from the live window when it is built, so
-several segments are expected to share one ACK. A channel has at most one pending ACK, one pending
-SYNC_ACK and one pending SYNC_REQ, and a second request before the segment is sent merges into the
-first. A SYNC_REQ is sent only while the channel is still UNSYNCED.
+serves the pending channels in turn and builds one ACK for each from the live window, in a cycle in
+which it holds no other built segment, so several segments are expected to share one ACK. A built
+ACK waits until the scheduler takes it, which can be long while ``rtr_tx`` is stalled, and a
+request after the build makes another ACK pending. A channel has at most one pending ACK, one
+pending SYNC_ACK and one pending SYNC_REQ, and a second request before the segment is built merges
+into the first. A SYNC_REQ is sent only while the channel is still UNSYNCED.
 
 BUSY tells the sender that its segments arrive but the host is slow to take them, and the sender
 clears its retry count so that a stalled ``m_axis`` does not fail the channel. An ACK that no busy
