@@ -413,11 +413,12 @@ The parser reads e at the header and gives a data segment a reorder slot as foll
 s = e gets one while any slot is free, and an out-of-order segment only while more than one is free,
 so the last free slot is kept for a next-expected segment. Data of an UNSYNCED channel gets no slot.
 A data segment without a slot is dropped and counted in RX_DROPPED. It makes a BUSY ACK pending when
-its number is inside the window, as in the table above, and gets no ACK otherwise. ``rtr_rx_ready``
-is never held low for want of a slot. It falls only while a CRC word waits for room in the receive
-event queue, and the port then shows it low from the second word of the following segment. ACK,
-SYNC, SYNC_ACK and SYNC_REQ segments take no slot. A data segment that was given a slot and is then
-dropped (CRC error, window drop at the event, duplicate, malformed length or cut) returns its slot.
+its number is inside the window as read at its header, as in the table above, and gets no ACK
+otherwise. ``rtr_rx_ready`` is never held low for want of a slot. It falls only while a CRC word
+waits for room in the receive event queue, and the port then shows it low from the second word of
+the following segment. ACK, SYNC, SYNC_ACK and SYNC_REQ segments take no slot. A data segment that
+was given a slot and is then dropped (CRC error, window drop at the event, duplicate, malformed
+length or cut) returns its slot.
 
 The receive message-open bit is set when a FIRST or MIDDLE is delivered and cleared when a LAST or
 ONLY is delivered or an abort beat is sent. The order of types is not checked on receive, so a FIRST
