@@ -237,9 +237,10 @@ the table, or its word count disagrees with the length (``eop`` early or late). 
 than 34 words is cut at word 34 and the parser discards the rest up to ``eop``. Malformed segments
 are dropped, counted in RX_MALFORMED and set IRQ_STATUS.RX_ERROR. A CRC error drops the segment,
 is counted in RX_CRC_ERRORS only and sets RX_ERROR. The header checks are made at the header word
-and the CRC check at the CRC word. Bit 0 of a received ACK bitmap and the reserved payload bits of
-control segments are ignored, and they do not make a segment malformed. ``rtr_rx_valid`` may drop
-inside a segment.
+and the CRC check at the CRC word. A malformed segment is dropped where the fault is found, before
+its CRC is checked, and counts only as malformed. Bit 0 of a received ACK bitmap and the reserved
+payload bits of control segments are ignored, and they do not make a segment malformed.
+``rtr_rx_valid`` may drop inside a segment.
 
 We assume that the route delivers the segments of one channel in order. It may lose segments, and
 it may duplicate a segment into copies that follow each other.
