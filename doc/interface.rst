@@ -100,10 +100,10 @@ Ports
      - scan chains 0 to 7 on ``eng_clk``, chain 8 on ``fab_clk``. Unused in the RTL, where
        ``scan_out`` is tied low.
 
-Every stream input goes into a two-entry skid buffer or straight into one register, and every
-output is driven from a flop. While the engine is in reset, ``s_axis_tready``, ``rtr_rx_ready``,
-``m_axis_tvalid`` and ``rtr_tx_valid`` are held low. A fabric reset alone does not touch the stream
-ports.
+Both clocks are specified at their rated frequencies. Every stream input goes into a two-entry
+skid buffer or straight into one register, and every output is driven from a flop. While the engine
+is in reset, ``s_axis_tready``, ``rtr_rx_ready``, ``m_axis_tvalid`` and ``rtr_tx_valid`` are held
+low. A fabric reset alone does not touch the stream ports.
 
 Host input stream
 -----------------
