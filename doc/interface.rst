@@ -505,11 +505,13 @@ after it. Armed deadlines keep their value.
 
 The sweep visits one channel per cycle and raises a timer event only for an expired, armed
 channel. It raises one only while the resend queue has room for a whole window (8 segments), and it
-keeps moving while it waits, so the channel is seen again in the next round. Under contention the
-arbiter grants a waiting timer event at least every second cycle, so a full round takes at most
-2 x ``NUM_CHANNELS`` cycles, 48 at the default 24 channels. SWEEP_MAX holds the longest round,
-counted in cycles from the pointer leaving channel 0 to leaving it again. It is 16 bits wide and
-saturates, the first round after reset is not counted, and COUNTER_CLEAR clears it.
+keeps moving while it waits, so the channel is seen again in the next round. In a cycle in which a
+timer event is granted while another source waits, the sweep holds its raise and stays on its
+channel. An expired channel therefore holds the sweep for at most two cycles, which keeps a round
+within the 2 x ``NUM_CHANNELS`` cycles given under Requests that meet (48 at the default 24
+channels). SWEEP_MAX holds the longest round, counted in cycles from the pointer leaving channel 0
+to leaving it again. It is 16 bits wide and saturates, the first round after reset is not counted,
+and COUNTER_CLEAR clears it.
 
 The update checks the expiry and the room in the resend queue again, because both can change
 between the sweep's read and the grant. When the room is short, the event changes nothing (retry
@@ -851,9 +853,13 @@ Requests that meet
        updates and writes a record in one cycle.
    * - issue, receive, timer and command events on one channel in one cycle
      - The table takes one event per cycle, and the others wait in their queues. CHAN_CMD open
-       and close enter the table through their own two-entry queue. The outcome is as
-       if the events were applied in grant order. That order is free but starvation-free, and a
-       waiting timer event is granted at least every second cycle.
+       and close enter the table through their own two-entry queue. The outcome is as if the
+       events were applied in grant order. The timer goes first unless it was granted in the
+       cycle before, and while another source waits it is granted at most every second cycle.
+       The command, receive and issue queues are served in turn, and the one granted last goes
+       last. An event at the head of its queue is granted within 6 ``eng_clk`` cycles, the
+       second event of a queue within 12 cycles of entering it, and every channel is visited by
+       the sweep within 2 x ``NUM_CHANNELS`` cycles.
    * - an ACK, or another channel's resends, between the sweep's read of a deadline and the
        grant of its timer event
      - The expiry and the resend queue's room are checked again at the grant.
@@ -884,8 +890,8 @@ Requests that meet
    * - a COUNTER_CLEAR write and an increment of a counter in one cycle
      - The order is free, and the counter reads 0 or 1 afterwards.
    * - a register write during traffic
-     - It takes effect in the ``eng_clk`` cycle in which the engine performs it. A test must not
-       depend on that exact cycle.
+     - It takes effect in the ``eng_clk`` cycle in which the engine performs it, and a CHAN_CMD
+       write when the table grants its event. A test must not depend on that exact cycle.
    * - a hardware set and a write-1 clear of one IRQ_STATUS bit in one cycle
      - The set wins.
    * - an AHB access while the engine is in reset
