@@ -307,7 +307,8 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
    * - OPEN
      - timer expiry with retry < RETRY_LIMIT
      - retry + 1, a resend requested for every number in [oldest, next) whose bitmap bit is
-       clear and whose slot is complete, in sequence order, deadline = now + T
+       clear, whose slot is complete and that does not wait to be resent, in sequence order,
+       deadline = now + T
      - OPEN
    * - OPEN
      - timer expiry with retry < RETRY_LIMIT and no such number to resend
@@ -346,9 +347,11 @@ returns to the pool only when it is released and the other four bits are clear. 
 (cumulative ACK, failure, close, SYNC_REQ abort) only sets released. The writing bit is set at
 allocation, and the slot is complete once the segmenter has written its payload and descriptor and
 cleared the bit. The segmenter then queues the slot as a new segment, unless the slot was released
-while it was being written, in which case the slot returns to the pool. A timer resend is not
-requested for a slot whose resend_queued bit is already set. A resend carries the slot number read
-in the timer event's own cycle, so it never sends another segment's payload.
+while it was being written, in which case the slot returns to the pool. A number counts as
+waiting to be resent, and gets no further timer resend, wherever a copy of it is held inside the
+block (queued for resend, waiting as a first send, being framed, or in the output queue or output
+register) until the copy's last word has left on ``rtr_tx``. A resend carries the slot number read in the timer
+event's own cycle, so it never sends another segment's payload.
 
 In the ECO revision, CTRL.BACKOFF lengthens the deadline that a timer expiry sets, as the section
 on backoff below describes. Every other deadline in the table above is now + T in both revisions.
