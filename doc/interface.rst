@@ -807,13 +807,17 @@ An engine reset alone returns everything on ``eng_clk`` to reset. Every channel 
 UNSYNCED, every slot is free, the counters are 0 and the registers hold their reset values. The
 stream ports hold ready and valid low, so a segment on ``rtr_tx`` or a message on ``m_axis`` that
 the reset cuts ends without ``eop`` or ``tlast``. The router and the bus bridge must discard such a
-partial packet or message. The AHB slave answers ERROR as long as it sees the engine in reset.
+partial packet or message. The AHB slave answers ERROR as long as it sees the engine in reset,
+which is until two or three ``fab_clk`` edges after ``eng_rst_n`` rises.
 
 A fabric reset alone resets only the AHB slave and its side of the crossing, and traffic goes on.
 Only the request, the acknowledge and the synchronizers have a reset. The held address, write data,
 direction and read data have none, so an access caught by a reset is performed exactly as issued
-or not at all, and never with other address or data. After a fabric reset the slave waits for the
-acknowledge to fall before it starts the next access, which shows as extra wait states.
+or not at all, and never with other address or data. After the release the slave takes a transfer
+at once, but it starts the access only when its synchronizers show the engine's state, 2 ``fab_clk``
+cycles after the release, and the acknowledge low. It holds ``hreadyout`` low until then, which
+shows as extra wait states. The access then gets OKAY and is performed, or gets ERROR with a write
+dropped if the engine is in reset.
 
 With both resets asserted the whole block is in reset, and nothing is pending afterwards.
 
@@ -832,13 +836,12 @@ The table gives the outcome of a reset in each phase of one register access.
    * - request raised, not yet taken by the engine
      - The request is dropped. The access is performed once if the engine had already sampled
        it, and otherwise not at all.
-     - The access ends with ERROR.
+     - The access ends with ERROR, and a write is dropped.
    * - engine has performed the access, acknowledge not yet in the slave's synchronizer
      - The access has been performed once, exactly as issued.
      - The access ends with ERROR, and the reset clears the write.
    * - acknowledge in the slave's synchronizer, or transfer ended
-     - The access has been performed once, exactly as issued. The next access waits for the
-       acknowledge to fall.
+     - The access has been performed once, exactly as issued.
      - The transfer ends OKAY, up to three ``fab_clk`` cycles after the reset began. The reset
        clears a write, and the next access gets ERROR until the slave sees the engine out of reset.
 
