@@ -335,12 +335,12 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
 
 An ACK with seq equal to oldest moves nothing, so it only replaces the bitmap (and clears retry
 when BUSY is set) and leaves the timer as it is. The fail test uses >=, so lowering RETRY_LIMIT
-below a running count fails the channel at its next expiry. Only the cumulative number releases slots. The
-acknowledge bitmap only suppresses resends. On entry to FAILED, IRQ_STATUS.CHAN_FAILED and the
-channel's FAILED_MAP bit are set, the window is aborted and the timer is disarmed, and host messages
-for the channel are discarded from then on. A window is aborted by releasing the slots of every
-number in [oldest, next), setting oldest = next, clearing the acknowledge bitmap and clearing the
-transmit message-open bit.
+below a running count fails the channel at its next expiry. Only the cumulative number releases
+slots. The acknowledge bitmap only suppresses resends. On entry to FAILED, IRQ_STATUS.CHAN_FAILED
+and the channel's FAILED_MAP bit are set, the window is aborted and the timer is disarmed, and host
+messages for the channel are discarded from then on. A window is aborted by releasing the slots of
+every number in [oldest, next), setting oldest = next, clearing the acknowledge bitmap and clearing
+the transmit message-open bit.
 
 Each transmit slot has five bits: released, writing, new_queued, resend_queued and in_flight. A slot
 returns to the pool only when it is released and the other four bits are clear. A release
@@ -350,8 +350,8 @@ cleared the bit. The segmenter then queues the slot as a new segment, unless the
 while it was being written, in which case the slot returns to the pool. A number counts as
 waiting to be resent, and gets no further timer resend, wherever a copy of it is held inside the
 block (queued for resend, waiting as a first send, being framed, or in the output queue or output
-register) until the copy's last word has left on ``rtr_tx``. A resend carries the slot number read in the timer
-event's own cycle, so it never sends another segment's payload.
+register) until the copy's last word has left on ``rtr_tx``. A resend carries the slot number read
+in the timer event's own cycle, so it never sends another segment's payload.
 
 In the ECO revision, CTRL.BACKOFF lengthens the deadline that a timer expiry sets, as the section
 on backoff below describes. Every other deadline in the table above is now + T in both revisions.
