@@ -808,7 +808,7 @@ UNSYNCED, every slot is free, the counters are 0 and the registers hold their re
 stream ports hold ready and valid low, so a segment on ``rtr_tx`` or a message on ``m_axis`` that
 the reset cuts ends without ``eop`` or ``tlast``. The router and the bus bridge must discard such a
 partial packet or message. The AHB slave answers ERROR as long as it sees the engine in reset,
-which is until two or three ``fab_clk`` edges after ``eng_rst_n`` rises.
+which is until two or three ``fab_clk`` edges after the engine's synchronized release.
 
 A fabric reset alone resets only the AHB slave and its side of the crossing, and traffic goes on.
 Only the request, the acknowledge and the synchronizers have a reset. The held address, write data,
@@ -860,10 +860,10 @@ Requests that meet
    * - issue, receive, timer and command events on one channel in one cycle
      - The table takes one event per cycle, and the others wait in their queues. CHAN_CMD open
        and close enter the table through their own two-entry queue. The outcome is as if the
-       events were applied in grant order. The timer goes first unless it was granted in the
-       cycle before, and while another source waits it is granted at most every second cycle.
-       The command, receive and issue queues are served in turn, and the one granted last goes
-       last. An event at the head of its queue is granted within 6 ``eng_clk`` cycles, the
+       events were applied in grant order. A waiting timer event goes first. While another
+       source waits, no timer event enters its queue in a cycle in which one is granted, so the
+       timer is granted at most every second cycle. The command, receive and issue queues are
+       served in turn, and the one granted last goes last. An event at the head of its queue is granted within 6 ``eng_clk`` cycles, the
        second event of a queue within 12 cycles of entering it, and every channel is visited by
        the sweep within 2 x ``NUM_CHANNELS`` cycles.
    * - an ACK, or another channel's resends, between the sweep's read of a deadline and the
