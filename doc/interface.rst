@@ -100,10 +100,10 @@ Ports
      - scan chains 0 to 7 on ``eng_clk``, chain 8 on ``fab_clk``. Unused in the RTL, where
        ``scan_out`` is tied low.
 
-Every stream input goes into a two-entry skid buffer or straight into one register, and every
-output is driven from a flop. While the engine is in reset, ``s_axis_tready``, ``rtr_rx_ready``,
-``m_axis_tvalid`` and ``rtr_tx_valid`` are held low. A fabric reset alone does not touch the stream
-ports.
+Both clocks are specified at their rated frequencies. Every stream input goes into a two-entry
+skid buffer or straight into one register, and every output is driven from a flop. While the engine
+is in reset, ``s_axis_tready``, ``rtr_rx_ready``, ``m_axis_tvalid`` and ``rtr_tx_valid`` are held
+low. A fabric reset alone does not touch the stream ports.
 
 Host input stream
 -----------------
@@ -141,6 +141,9 @@ discarded.
        channel window was aborted after the message began
      - The rest of the message is accepted and discarded through ``tlast`` at one beat per cycle.
        HOST_DISCARDS counts the message once and IRQ_STATUS.HOST_DISCARD is set.
+
+The segmenter takes a slot before it raises the issue event, so while none is free it holds
+``s_axis_tready`` low, whatever the channel or ``tdest``.
 
 Each channel has a transmit message-open bit. The segmenter cannot know at an issue event whether
 the segment will be the last one, so the event carries only a flag that marks the first segment of
@@ -234,9 +237,10 @@ the table, or its word count disagrees with the length (``eop`` early or late). 
 than 34 words is cut at word 34 and the parser discards the rest up to ``eop``. Malformed segments
 are dropped, counted in RX_MALFORMED and set IRQ_STATUS.RX_ERROR. A CRC error drops the segment,
 is counted in RX_CRC_ERRORS only and sets RX_ERROR. The header checks are made at the header word
-and the CRC check at the CRC word. Bit 0 of a received ACK bitmap and the reserved payload bits of
-control segments are ignored, and they do not make a segment malformed. ``rtr_rx_valid`` may drop
-inside a segment.
+and the CRC check at the CRC word. A malformed segment is dropped where the fault is found, before
+its CRC is checked, and counts only as malformed. Bit 0 of a received ACK bitmap and the reserved
+payload bits of control segments are ignored, and they do not make a segment malformed.
+``rtr_rx_valid`` may drop inside a segment.
 
 We assume that the route delivers the segments of one channel in order. It may lose segments, and
 it may duplicate a segment into copies that follow each other.
@@ -294,7 +298,7 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
      - oldest = a, the slots of the acknowledged numbers are released, acknowledge bitmap = the
        ACK's bitmap. If oldest moved, retry = 0 and the timer is armed with deadline = now + T
        while the window is not empty, else disarmed. If the ACK has BUSY set, retry = 0 as well,
-       and the timer follows the rule above.
+       and the deadline changes only when oldest moves.
      - OPEN
    * - OPEN
      - any other ACK (stale)
@@ -303,7 +307,8 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
    * - OPEN
      - timer expiry with retry < RETRY_LIMIT
      - retry + 1, a resend requested for every number in [oldest, next) whose bitmap bit is
-       clear and whose slot is complete, in sequence order, deadline = now + T
+       clear, whose slot is complete and that does not wait to be resent, in sequence order,
+       deadline = now + T
      - OPEN
    * - OPEN
      - timer expiry with retry < RETRY_LIMIT and no such number to resend
@@ -328,22 +333,24 @@ bit. T is the TIMEOUT register. A timer expiry is seen by the sweep when the tim
        ``tlast``
      - CLOSED
 
-An ACK with seq equal to oldest moves nothing, so it only replaces the bitmap and leaves retry and
-the timer as they are, unless BUSY is set. The fail test uses >=, so lowering RETRY_LIMIT below a
-running count fails the channel at its next expiry. Only the cumulative number releases slots. The
-acknowledge bitmap only suppresses resends. On entry to FAILED, IRQ_STATUS.CHAN_FAILED and the
-channel's FAILED_MAP bit are set, the window is aborted and the timer is disarmed, and host messages
-for the channel are discarded from then on. A window is aborted by releasing the slots of every
-number in [oldest, next), setting oldest = next, clearing the acknowledge bitmap and clearing the
-transmit message-open bit.
+An ACK with seq equal to oldest moves nothing, so it only replaces the bitmap (and clears retry
+when BUSY is set) and leaves the timer as it is. The fail test uses >=, so lowering RETRY_LIMIT
+below a running count fails the channel at its next expiry. Only the cumulative number releases
+slots. The acknowledge bitmap only suppresses resends. On entry to FAILED, IRQ_STATUS.CHAN_FAILED
+and the channel's FAILED_MAP bit are set, the window is aborted and the timer is disarmed, and host
+messages for the channel are discarded from then on. A window is aborted by releasing the slots of
+every number in [oldest, next), setting oldest = next, clearing the acknowledge bitmap and clearing
+the transmit message-open bit.
 
 Each transmit slot has five bits: released, writing, new_queued, resend_queued and in_flight. A slot
 returns to the pool only when it is released and the other four bits are clear. A release
 (cumulative ACK, failure, close, SYNC_REQ abort) only sets released. The writing bit is set at
 allocation, and the slot is complete once the segmenter has written its payload and descriptor and
 cleared the bit. The segmenter then queues the slot as a new segment, unless the slot was released
-while it was being written, in which case the slot returns to the pool. A timer resend is not
-requested for a slot whose resend_queued bit is already set. A resend carries the slot number read
+while it was being written, in which case the slot returns to the pool. A number counts as
+waiting to be resent, and gets no further timer resend, wherever a copy of it is held inside the
+block (queued for resend, waiting as a first send, being framed, or in the output queue or output
+register) until the copy's last word has left on ``rtr_tx``. A resend carries the slot number read
 in the timer event's own cycle, so it never sends another segment's payload.
 
 In the ECO revision, CTRL.BACKOFF lengthens the deadline that a timer expiry sets, as the section
@@ -410,21 +417,24 @@ The parser reads e at the header and gives a data segment a reorder slot as foll
 s = e gets one while any slot is free, and an out-of-order segment only while more than one is free,
 so the last free slot is kept for a next-expected segment. Data of an UNSYNCED channel gets no slot.
 A data segment without a slot is dropped and counted in RX_DROPPED. It makes a BUSY ACK pending when
-its number is inside the window, as in the table above, and gets no ACK otherwise. ``rtr_rx_ready``
-is never held low for want of a slot. It falls only on a CRC word, and only while the receive event
-queue is full. ACK, SYNC, SYNC_ACK and SYNC_REQ segments take no slot. A data segment that was given
-a slot and is then dropped (CRC error, window drop at the event, duplicate, malformed length or cut)
-returns its slot.
+its number is inside the window as read at its header, as in the table above, and gets no ACK
+otherwise. ``rtr_rx_ready`` is never held low for want of a slot. It falls only while a CRC word
+waits for room in the receive event queue, and the port then shows it low from the second word of
+the following segment. ACK, SYNC, SYNC_ACK and SYNC_REQ segments take no slot. A data segment that
+was given a slot and is then dropped (CRC error, window drop at the event, duplicate, malformed
+length or cut) returns its slot.
 
 The receive message-open bit is set when a FIRST or MIDDLE is delivered and cleared when a LAST or
 ONLY is delivered or an abort beat is sent. The order of types is not checked on receive, so a FIRST
 inside an open message or a MIDDLE without a FIRST is delivered as it comes.
 
 Every accepted or duplicate data segment makes an ACK pending for its channel. The ACK builder
-sends at most one ACK per pending channel and builds it from the live window when it is built, so
-several segments are expected to share one ACK. A channel has at most one pending ACK, one pending
-SYNC_ACK and one pending SYNC_REQ, and a second request before the segment is sent merges into the
-first. A SYNC_REQ is sent only while the channel is still UNSYNCED.
+serves the pending channels in turn and builds one ACK for each from the live window, in a cycle in
+which it holds no other built segment, so several segments are expected to share one ACK. A built
+ACK waits until the scheduler takes it, which can be long while ``rtr_tx`` is stalled, and a
+request after the build makes another ACK pending. A channel has at most one pending ACK, one
+pending SYNC_ACK and one pending SYNC_REQ, and a second request before the segment is built merges
+into the first. A SYNC_REQ is sent only while the channel is still UNSYNCED.
 
 BUSY tells the sender that its segments arrive but the host is slow to take them, and the sender
 clears its retry count so that a stalled ``m_axis`` does not fail the channel. An ACK that no busy
@@ -498,11 +508,13 @@ after it. Armed deadlines keep their value.
 
 The sweep visits one channel per cycle and raises a timer event only for an expired, armed
 channel. It raises one only while the resend queue has room for a whole window (8 segments), and it
-keeps moving while it waits, so the channel is seen again in the next round. Under contention the
-arbiter grants a waiting timer event at least every second cycle, so a full round takes at most
-2 x ``NUM_CHANNELS`` cycles, 48 at the default 24 channels. SWEEP_MAX holds the longest round,
-counted in cycles from the pointer leaving channel 0 to leaving it again. It is 16 bits wide and
-saturates, the first round after reset is not counted, and COUNTER_CLEAR clears it.
+keeps moving while it waits, so the channel is seen again in the next round. In a cycle in which a
+timer event is granted while another source waits, the sweep holds its raise and stays on its
+channel. An expired channel therefore holds the sweep for at most two cycles, which keeps a round
+within the 2 x ``NUM_CHANNELS`` cycles given under Requests that meet (48 at the default 24
+channels). SWEEP_MAX holds the longest round, counted in cycles from the pointer leaving channel 0
+to leaving it again. It is 16 bits wide and saturates, the first round after reset is not counted,
+and COUNTER_CLEAR clears it.
 
 The update checks the expiry and the room in the resend queue again, because both can change
 between the sweep's read and the grant. When the room is short, the event changes nothing (retry
@@ -795,13 +807,17 @@ An engine reset alone returns everything on ``eng_clk`` to reset. Every channel 
 UNSYNCED, every slot is free, the counters are 0 and the registers hold their reset values. The
 stream ports hold ready and valid low, so a segment on ``rtr_tx`` or a message on ``m_axis`` that
 the reset cuts ends without ``eop`` or ``tlast``. The router and the bus bridge must discard such a
-partial packet or message. The AHB slave answers ERROR as long as it sees the engine in reset.
+partial packet or message. The AHB slave answers ERROR as long as it sees the engine in reset,
+which is until two or three ``fab_clk`` edges after the engine's synchronized release.
 
 A fabric reset alone resets only the AHB slave and its side of the crossing, and traffic goes on.
 Only the request, the acknowledge and the synchronizers have a reset. The held address, write data,
 direction and read data have none, so an access caught by a reset is performed exactly as issued
-or not at all, and never with other address or data. After a fabric reset the slave waits for the
-acknowledge to fall before it starts the next access, which shows as extra wait states.
+or not at all, and never with other address or data. After the release the slave takes a transfer
+at once, but it starts the access only when its synchronizers show the engine's state, 2 ``fab_clk``
+cycles after the release, and the acknowledge low. It holds ``hreadyout`` low until then, which
+shows as extra wait states. The access then gets OKAY and is performed, or gets ERROR with a write
+dropped if the engine is in reset.
 
 With both resets asserted the whole block is in reset, and nothing is pending afterwards.
 
@@ -820,15 +836,14 @@ The table gives the outcome of a reset in each phase of one register access.
    * - request raised, not yet taken by the engine
      - The request is dropped. The access is performed once if the engine had already sampled
        it, and otherwise not at all.
-     - The access ends with ERROR.
-   * - engine has performed the access, acknowledge not yet seen by the slave
+     - The access ends with ERROR, and a write is dropped.
+   * - engine has performed the access, acknowledge not yet in the slave's synchronizer
      - The access has been performed once, exactly as issued.
-     - The access ends with ERROR. A write may or may not have been performed, and the reset
-       clears it either way.
-   * - slave has ended the transfer, acknowledge still high
-     - The transfer is complete. The next access waits for the acknowledge to fall.
-     - The transfer is complete. The next access gets ERROR until the slave sees the engine out of
-       reset.
+     - The access ends with ERROR, and the reset clears the write.
+   * - acknowledge in the slave's synchronizer, or transfer ended
+     - The access has been performed once, exactly as issued.
+     - The transfer ends OKAY, up to three ``fab_clk`` cycles after the reset began. The reset
+       clears a write, and the next access gets ERROR until the slave sees the engine out of reset.
 
 Requests that meet
 ------------------
@@ -844,9 +859,13 @@ Requests that meet
        updates and writes a record in one cycle.
    * - issue, receive, timer and command events on one channel in one cycle
      - The table takes one event per cycle, and the others wait in their queues. CHAN_CMD open
-       and close enter the table through their own two-entry queue. The outcome is as
-       if the events were applied in grant order. That order is free but starvation-free, and a
-       waiting timer event is granted at least every second cycle.
+       and close enter the table through their own two-entry queue. The outcome is as if the
+       events were applied in grant order. A waiting timer event goes first. While another
+       source waits, no timer event enters its queue in a cycle in which one is granted, so the
+       timer is granted at most every second cycle. The command, receive and issue queues are
+       served in turn, and the one granted last goes last. An event at the head of its queue is granted within 6 ``eng_clk`` cycles, the
+       second event of a queue within 12 cycles of entering it, and every channel is visited by
+       the sweep within 2 x ``NUM_CHANNELS`` cycles.
    * - an ACK, or another channel's resends, between the sweep's read of a deadline and the
        grant of its timer event
      - The expiry and the resend queue's room are checked again at the grant.
@@ -877,8 +896,8 @@ Requests that meet
    * - a COUNTER_CLEAR write and an increment of a counter in one cycle
      - The order is free, and the counter reads 0 or 1 afterwards.
    * - a register write during traffic
-     - It takes effect in the ``eng_clk`` cycle in which the engine performs it. A test must not
-       depend on that exact cycle.
+     - It takes effect in the ``eng_clk`` cycle in which the engine performs it, and a CHAN_CMD
+       write when the table grants its event. A test must not depend on that exact cycle.
    * - a hardware set and a write-1 clear of one IRQ_STATUS bit in one cycle
      - The set wins.
    * - an AHB access while the engine is in reset
