@@ -2880,7 +2880,6 @@ module swr_engine_tb;
     logic [31:0] new_value;
     bit error;
     bit aborted;
-    release_order_case();
     for (int kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 12; k++) begin
         bit write = (k % 2) == 0 || kind == 1;
@@ -2942,6 +2941,20 @@ module swr_engine_tb;
     for (int c = 0; c < 4; c++) begin
       host_message(c, 200);
       peer_message(c, 200);
+    end
+    wait_traffic(100000);
+
+    // The release order case goes last, because its bus accesses draw from the random source
+    // that picks the cases above. Its resets clear every open id, which the bench keeps.
+    release_order_case();
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      dut_id[c] = 0;
+    for (int c = 0; c < 4; c++)
+      open_dut(c, 8'h7B - c);
+    wait_open(60000);
+    for (int c = 0; c < 4; c++) begin
+      host_message(c, 100);
+      peer_message(c, 100);
     end
     wait_traffic(100000);
   endtask
