@@ -67,17 +67,13 @@
                  deadline_renewed = 1'b1;
                  result.request_sync = 1'b1;
                end
-@@ -229,7 +244,7 @@
-           EV_TIMER: if (KINDS[EV_TIMER]) begin
-             if (expired && resend_room) begin
-               if (resend_mask == 8'd0) begin
+@@ -234,11 +249,11 @@
+                 abort = 1'b1;
+                 result.failed = 1'b1;
+               end else if (resend_mask == 8'd0) begin
 -                window_new.deadline = deadline_next;
 +                window_new.deadline = deadline_timer;
                  deadline_renewed = 1'b1;
-               end else if (fail_due) begin
-                 window_new.tx_state = TX_FAILED;
-@@ -237,7 +252,7 @@
-                 result.failed = 1'b1;
                end else begin
                  window_new.retry = window.retry + 4'd1;
 -                window_new.deadline = deadline_next;

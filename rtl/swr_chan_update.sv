@@ -225,16 +225,17 @@ module swr_chan_update
               end
             end
           end
-          // Nothing to resend re-arms without a retry, ahead of the limit test.
+          // The limit comes first, and nothing to resend re-arms without a retry. A copy held behind
+          // a stalled rtr_tx counts as nothing to resend, so the limit must not wait for it.
           EV_TIMER: if (KINDS[EV_TIMER]) begin
             if (expired && resend_room) begin
-              if (resend_mask == 8'd0) begin
-                window_new.deadline = deadline_next;
-                deadline_renewed = 1'b1;
-              end else if (fail_due) begin
+              if (fail_due) begin
                 window_new.tx_state = TX_FAILED;
                 abort = 1'b1;
                 result.failed = 1'b1;
+              end else if (resend_mask == 8'd0) begin
+                window_new.deadline = deadline_next;
+                deadline_renewed = 1'b1;
               end else begin
                 window_new.retry = window.retry + 4'd1;
                 window_new.deadline = deadline_next;
