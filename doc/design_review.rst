@@ -882,3 +882,78 @@ Each row names the run that answers it. Rows that say "open" have no run yet.
      - minor
      - open
      - none yet
+
+Review of the grant, resend and reset mends
+-------------------------------------------
+
+Three faults were mended in the RTL: timer events could take every table cycle, so CHAN_CMD writes
+answered OKAY were dropped and receive and issue events waited; each expiry behind a stalled
+``rtr_tx`` queued another copy of a number whose earlier copy still waited inside the block; and a
+write answered ERROR could be performed when the engine left reset just after the fabric. The
+change (commit 86cc500) was read by a reader given only the requirements, the specification and
+the change, who worked the cases below through the RTL with a directed Verilator bench of their own,
+an independent resend checker bound into the scheduler, and the project's bench on the RTL before
+and after the change, base and ECO. The old RTL fails that bench on each of the three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - case
+     - severity
+     - outcome and fix
+     - covered by
+   * - H1
+     - Timer hold: the timer head is always granted, no two timer events of one channel are
+       granted back to back, the sweep's credits and read-ahead while it stays on a channel.
+     - none
+     - holds; the timer queue never holds more than one event, and the table's and sweep's
+       assertions never fired
+     - bench runs, base and ECO
+   * - H2
+     - Grant bounds with all four sources loaded: 6 cycles at the queue head, 12 from entering a
+       queue, a sweep round within 2 x ``NUM_CHANNELS``, the command queue never full.
+     - none
+     - holds; measured 6 cycles at the head, 9 from entering, SWEEP_MAX 48 at 24 channels and 80
+       at 40, commands at least 13 cycles apart, ``rtr_rx_ready`` low at most 4 cycles
+     - ``+test=late_ack``
+   * - H3
+     - Resend mark: four leaving segments at most between framer and port, a freed slot taken
+       again while its old copy waits, a CRC push in the cycle the head leaves, control segments.
+     - none
+     - holds; the checker counted every slot's copies inside the block and matched resendable in
+       36 base and 14 ECO runs
+     - ``+test=stall``
+   * - H4
+     - A channel at retry >= RETRY_LIMIT whose only copy is held behind a stalled ``rtr_tx``.
+     - serious
+     - fault: the table tested "nothing to resend" before the limit, so the channel never failed
+       while the link stayed stalled. The limit now comes first (commit 9ec0dab).
+     - ``+test=stall``
+   * - H5
+     - ECO backoff with T of one tick: the first deadline passes while the first copy is still
+       inside, so that expiry resends nothing and re-arms with 2T.
+     - moderate
+     - the RTL follows the backoff section; the bench's interval model assumed a resend at the
+       first expiry and is brought to the specification
+     - ``+test=reset_fab`` in the ECO bench
+   * - H6
+     - After a long stall the held copy leaves, and the deadline set during the stall can pass
+       before the peer's ACK comes back, so the number is resent once more (11 of 40 stall
+       lengths with an ACK 40 cycles after each copy).
+     - minor
+     - not changed: the send table sets now + T at each expiry, and renewing the deadline when a
+       held copy leaves would need a fifth event source. Listed as a weakness in the README.
+     - none
+   * - H7
+     - AHB slave: both resets released in either order (engine -80 to +160 ns from the fabric),
+       a transfer in the first cycle after a fabric-only reset, resets in mid access,
+       ``hreadyout`` and ``hresp`` in every state, the two new synchronizers.
+     - none
+     - holds; 82 accesses ERROR and dropped, 78 OKAY and performed, none both; the engine side's
+       copy of the fabric reset state needs no change, since the request it gates is cleared by
+       the fabric reset and crosses a synchronizer of the same depth
+     - ``+test=reset_xfer``, ``+test=reset_fab``
+
+The crossings check, the protocol models and gate-level runs were not part of this reading.

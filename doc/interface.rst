@@ -350,7 +350,9 @@ cleared the bit. The segmenter then queues the slot as a new segment, unless the
 while it was being written, in which case the slot returns to the pool. A number counts as
 waiting to be resent, and gets no further timer resend, wherever a copy of it is held inside the
 block (queued for resend, waiting as a first send, being framed, or in the output queue or output
-register) until the copy's last word has left on ``rtr_tx``. A resend carries the slot number read
+register) until the copy's last word has left on ``rtr_tx``. A sixth bit, sending, marks a slot
+from the framer's pick until then, and it does not hold the slot out of the pool, because the
+payload has been read by the time a release can free it. A resend carries the slot number read
 in the timer event's own cycle, so it never sends another segment's payload.
 
 In the ECO revision, CTRL.BACKOFF lengthens the deadline that a timer expiry sets, as the section
