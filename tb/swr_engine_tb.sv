@@ -252,6 +252,7 @@ module swr_engine_tb;
   bit host_started;
   int host_budget;
   int host_pause_word = -1;
+  int host_start_cycle[MAX_CHANNELS];
 
   // router receive driver
   logic [31:0] rx_words[$][$];
@@ -419,6 +420,7 @@ module swr_engine_tb;
     swr_segment pieces[$];
     int total = host_length[0];
     int offset = 0;
+    host_start_cycle[c] = cycle;
     if (!discard && (dut_state[c] == SEND_CLOSED || dut_state[c] == SEND_FAILED))
       discard = 1;
     host_discard[0] = discard;
@@ -1818,18 +1820,30 @@ module swr_engine_tb;
   endtask
 
   // Intervals between the sends recorded for channel c against the model, send k setting its
-  // deadline with retry count k
-  function automatic void check_intervals(int c, int timeouts[$], bit backoffs[$]);
+  // deadline with retry count k. An expiry that finds the first copy still inside the block
+  // resends nothing, keeps retry 0 and re-arms with the timeout of retry 1. So when that copy's
+  // last word left at or after first_deadline, the earliest cycle at which the first deadline can
+  // pass, interval 0 may also be T plus that timeout. A SYNC is sent again at every expiry and
+  // passes first_deadline -1.
+  function automatic void check_intervals(int c, int timeouts[$], bit backoffs[$], int first_deadline);
     int tick_cycles = num_channels;
     for (int k = 0; k + 1 < oldest_send_time[c].size(); k++) begin
       int gap = oldest_send_time[c][k + 1] - oldest_send_time[c][k];
       int expected = retransmit_timeout(timeouts[k], k, backoffs[k]);
       int error = gap - expected * tick_cycles;
-      $display("backoff: ch%0d interval %0d, T %0d, BACKOFF %0d: %0d cycles, %0.2f ticks, expected %0d ticks", c, k,
-               timeouts[k], backoffs[k], gap, real'(gap) / tick_cycles, expected);
-      if (k == 0 ? (error < -tick_cycles || error > tick_cycles) : error != 0)
+      bit held = k == 0 && first_deadline >= 0 && oldest_send_time[c][0] >= first_deadline;
+      int held_expected = expected + retransmit_timeout(timeouts[0], 1, backoffs[0]);
+      int held_error = gap - held_expected * tick_cycles;
+      string expected_text = held ? $sformatf("%0d or %0d", expected, held_expected) : $sformatf("%0d", expected);
+      $display("backoff: ch%0d interval %0d, T %0d, BACKOFF %0d: %0d cycles, %0.2f ticks, expected %s ticks", c, k,
+               timeouts[k], backoffs[k], gap, real'(gap) / tick_cycles, expected_text);
+      if (k != 0 && error != 0)
         fail($sformatf("ch%0d interval %0d is %0d cycles, expected %0d ticks of %0d cycles", c, k, gap,
                        expected, tick_cycles));
+      if (k == 0 && (error < -tick_cycles || error > tick_cycles) &&
+          !(held && held_error >= -tick_cycles && held_error <= tick_cycles))
+        fail($sformatf("ch%0d interval 0 is %0d cycles, expected %s ticks of %0d cycles (first copy left at cycle %0d, first deadline passes from cycle %0d)",
+                       c, gap, expected_text, tick_cycles, oldest_send_time[c][0], first_deadline));
     end
   endfunction
 
@@ -1841,17 +1855,21 @@ module swr_engine_tb;
   // A tick lasts one sweep round (PRESCALE is the channel count minus 1), so the sweep visits the
   // channel at the same point of every tick and each interval after the first is a whole number of
   // ticks. The first starts at a new send and ends at a resend, which leave at different delays.
+  // The issue comes no earlier than the message's first beat, and its deadline adds T to the tick
+  // count of the cycle before, so that deadline can pass T - 1 ticks after the beat.
   task automatic backoff_case(int c, int id, int sends, int retry_limit, int timeouts[$], bit backoffs[$]);
     int tick_cycles = num_channels;
     int resends_before = count_tx_resend;
     bit until_failed = sends == retry_limit + 1;
     int written = 0;
+    int first_deadline;
     logic [31:0] value;
     configure(tick_cycles - 1, timeouts[0], retry_limit);
     reg_write(REG_CTRL, backoffs[0] ? CTRL_BACKOFF : 0);
     tx_ready_percent = 100;
     block_dut_data[c] = 1;
     oldest_send_time[c].delete();
+    host_start_cycle[c] = -1;
     host_message(c, 4);
     for (int i = 0; i < 40000; i++) begin
       wait_cycles(40);
@@ -1882,7 +1900,10 @@ module swr_engine_tb;
     if (count_tx_resend - resends_before != sends - 1)
       fail($sformatf("ch%0d %0d resends, expected %0d", c, count_tx_resend - resends_before, sends - 1));
 
-    check_intervals(c, timeouts, backoffs);
+    if (host_start_cycle[c] < 0)
+      fail($sformatf("ch%0d message never started on the host stream", c));
+    first_deadline = host_start_cycle[c] + (retransmit_timeout(timeouts[0], 0, 0) - 1) * tick_cycles;
+    check_intervals(c, timeouts, backoffs, first_deadline);
 
     block_dut_data[c] = 0;
     peer.expect_dut[c].delete();
@@ -1964,7 +1985,7 @@ module swr_engine_tb;
     irq_expected |= 1 << IRQ_CHAN_FAILED;
     if (oldest_send_time[c].size() != 4)
       fail($sformatf("ch%0d sent SYNC %0d times, expected 4", c, oldest_send_time[c].size()));
-    check_intervals(c, '{40, 40, 40}, '{1, 1, 1});
+    check_intervals(c, '{40, 40, 40}, '{1, 1, 1}, -1);
     block_dut_control[c] = 0;
     reg_write(REG_CTRL, 0);
     tx_ready_percent = 85;
