@@ -2499,6 +2499,68 @@ module swr_engine_tb;
     ack_delay_high = 0;
   endtask
 
+  // The retry limit is tested at an expiry even while the copy of the last resend is held behind
+  // a stalled rtr_tx. One 100-byte segment is lost, rtr_tx stalls before its first resend, and the
+  // first expiry requests that resend with retry 1. With lowered_limit >= 0, RETRY_LIMIT is
+  // written to it once retry reads 1. The next expiry must fail the channel during the stall, so
+  // FAILED must read within one timeout, a tick, a sweep round and two reads after retry 1.
+  task automatic stalled_limit_case(int c, int id, int retry_limit, int lowered_limit);
+    int stall_start;
+    int retry_cycle = -1;
+    int limit_cycles = 21 * 8 + 2 * num_channels + 64;
+    logic [31:0] value;
+    configure(7, 20, retry_limit);
+    reg_write(REG_IRQ_STATUS, 1 << IRQ_CHAN_FAILED);
+    irq_expected &= ~(1 << IRQ_CHAN_FAILED);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_CHAN_FAILED])
+      fail("IRQ_STATUS.CHAN_FAILED still set after its clear");
+    tx_ready_percent = 100;
+    send_unacknowledged(c, 100);
+    tx_ready_percent = 0;
+    stall_start = cycle;
+
+    reg_write(REG_CHAN_SEL, c);
+    value = '0;
+    while (cycle - stall_start < 4000 && (retry_cycle < 0 || cycle - retry_cycle <= limit_cycles)) begin
+      reg_read(REG_CHAN_STATUS, value);
+      if (value[1:0] == 2'(SEND_FAILED))
+        break;
+      if (value[1:0] != 2'(SEND_OPEN) || value[7:4] > 1)
+        fail($sformatf("ch%0d CHAN_STATUS %08h %0d cycles into the rtr_tx stall, expected OPEN with retry 0 or 1", c,
+                       value, cycle - stall_start));
+      if (value[7:4] == 1 && retry_cycle < 0) begin
+        retry_cycle = cycle;
+        if (lowered_limit >= 0)
+          reg_write(REG_RETRY_LIMIT, lowered_limit);
+      end
+      wait_cycles(20);
+    end
+    if (retry_cycle < 0)
+      fail($sformatf("ch%0d CHAN_STATUS %08h %0d cycles into the rtr_tx stall, retry 1 was never read", c, value,
+                     cycle - stall_start));
+    if (value[1:0] != 2'(SEND_FAILED) || value[7:4] != 1)
+      fail($sformatf("ch%0d CHAN_STATUS %08h %0d cycles after retry 1 with RETRY_LIMIT %0d, expected FAILED with retry 1 during the rtr_tx stall",
+                     c, value, cycle - retry_cycle, lowered_limit >= 0 ? lowered_limit : retry_limit));
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_CHAN_FAILED])
+      fail($sformatf("IRQ_STATUS %02h with ch%0d FAILED, expected CHAN_FAILED", value, c));
+    $display("stall: ch%0d failed %0d cycles into the rtr_tx stall, %0d cycles after retry 1 was read, RETRY_LIMIT %0d%s",
+             c, cycle - stall_start, cycle - retry_cycle, retry_limit,
+             lowered_limit >= 0 ? $sformatf(" lowered to %0d", lowered_limit) : "");
+
+    // reopen after the held copy has gone
+    dut_state[c] = SEND_FAILED;
+    dut_retry_expected[c] = 1;
+    irq_expected |= 1 << IRQ_CHAN_FAILED;
+    peer.expect_dut[c].delete();
+    tx_ready_percent = 100;
+    wait_traffic(20000);
+    block_dut_data[c] = 0;
+    open_dut(c, id);
+    wait_open(20000);
+  endtask
+
   task automatic run_stall();
     open_all(num_channels, 8'h70, 8'hF0);
     hold_m_ready_low = 1;
@@ -2540,6 +2602,8 @@ module swr_engine_tb;
     stalled_resend_case(10, 1);
     stalled_resend_case(11, 100);
     long_stall_case(12);
+    stalled_limit_case(14, 8'hAE, 1, -1);
+    stalled_limit_case(15, 8'hAF, 3, 0);
     configure(3, 60, 15);
     tx_ready_percent = 85;
   endtask
