@@ -1,5 +1,5 @@
 # Insertion delay and skew of eng_clk on a database with a built tree
-# openroad -exit check_clock_tree.tcl, with ODB, CORNER (slow or fast), MODE (func or shift) and, on a routed database, SPEF set
+# openroad -exit check_clock_tree.tcl, with ODB, CORNER (slow, typical or fast), MODE (func or shift) and, on a routed database, SPEF set
 set odb_file $::env(ODB)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -9,9 +9,11 @@ set views [expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : "build/f
 
 # One corner a session
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
 read_liberty $cell_libs/$cell_lib
-set sram_libs [glob -nocomplain $views/*_$corner.lib]
+# The SRAMs have only a typical view, which both run-time copies hold
+set sram_libs [glob -nocomplain $views/*_[dict get {slow slow typical slow fast fast} $corner].lib]
 if {[llength $sram_libs] != 2} {
   puts "FAIL views: [llength $sram_libs] SRAM views for $corner in $views, wanted 2"
   exit 1
@@ -208,6 +210,16 @@ if {[llength $all]} {
   lassign [lindex $sorted end] latest latest_pin
   result [expr {$latest <= $insertion_limit}] [format "%s: insertion delay %.3f ns at %s, limit %.2f" $tag $latest $latest_pin $insertion_limit]
   result [expr {$latest - $earliest <= $skew_limit}] [format "%s: skew %.3f ns, from %s at %.3f, limit %.2f" $tag [expr {$latest - $earliest}] $earliest_pin $earliest $skew_limit]
+
+  # mean arrival at the registers, the figure that neighbours balance to
+  set register_arrivals {}
+  foreach entry [concat [dict get $arrivals gated] [dict get $arrivals ungated]] {
+    lappend register_arrivals [lindex $entry 0]
+  }
+  if {[llength $register_arrivals]} {
+    puts [format "info %s: mean arrival %.3f ns over %d registers" $tag \
+      [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}] [llength $register_arrivals]]
+  }
 }
 if {$failures} {
   exit 1
