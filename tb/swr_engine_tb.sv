@@ -2261,10 +2261,10 @@ module swr_engine_tb;
     end
   endtask
 
-  // Back-to-back minimal segments on rtr_rx (ACKs, which a channel that is not OPEN ignores) and
-  // one-byte host messages on the closed channels 0 to 2, each of which is discarded after its
-  // issue event.
-  task automatic grant_traffic();
+  // Back-to-back minimal segments of one kind on rtr_rx (ACK or SYNC_REQ, which a channel that is
+  // not OPEN ignores) and one-byte host messages on the closed channels 0 to 2, each of which is
+  // discarded after its issue event.
+  task automatic grant_traffic(int kind);
     int start = cycle;
     rx_wait_run = 0;
     rx_wait_longest = 0;
@@ -2273,8 +2273,8 @@ module swr_engine_tb;
     watch_waits = 1;
     for (int i = 0; i < 40; i++) begin
       logic [31:0] words[$];
-      swr_segment ack = swr_segment::control(3 + i % (num_channels - 3), TYPE_ACK, 0, 0);
-      ack.encode(words);
+      swr_segment segment = swr_segment::control(3 + i % (num_channels - 3), kind, 0, 0);
+      segment.encode(words);
       queue_to_dut(null, 0, words, 1);
     end
     for (int i = 0; i < 12; i++)
@@ -2287,29 +2287,47 @@ module swr_engine_tb;
     watch_waits = 0;
   endtask
 
-  // With PRESCALE 0 and T = 1, a SYNCING channel is expired at every visit of the sweep, so its
-  // timer event is raised in every cycle until the channels fail at RETRY_LIMIT 15. The SYNCs are
-  // kept from the far end, which never opens. Every CHAN_CMD write answered OKAY must be
-  // performed, and receive and issue events must still be granted.
   // An event at its queue's head is granted within 6 cycles. A receive event waits in the parser
   // while the queue is full, and it enters the queue in the cycle after the head's grant, with one
   // more cycle for the port's registered ready, so rtr_rx_ready is low for at most 8 cycles of a
   // waiting word. An issue event is alone in its queue, so a host beat waits at most 5 cycles
   // longer than with no load.
-  task automatic timer_load_case();
+  function automatic void check_grant_waits(int kind, int rx_unloaded, int host_unloaded);
     localparam int RX_WAIT_LIMIT = 8;
+    $display("timer load, %s on rtr_rx: longest wait of a word on rtr_rx %0d cycles (cycle %0d), of a host beat %0d cycles (cycle %0d), %0d and %0d without load",
+             type_name(kind), rx_wait_longest, rx_wait_cycle, host_wait_longest, host_wait_cycle, rx_unloaded,
+             host_unloaded);
+    if (rx_wait_longest > RX_WAIT_LIMIT)
+      fail($sformatf("rtr_rx_ready held low for %0d cycles under timer load and %s segments up to cycle %0d, at most %0d allowed",
+                     rx_wait_longest, type_name(kind), rx_wait_cycle, RX_WAIT_LIMIT));
+    if (host_wait_longest > host_unloaded + 5)
+      fail($sformatf("s_axis_tready held low for %0d cycles under timer load and %s segments up to cycle %0d, %0d without load",
+                     host_wait_longest, type_name(kind), host_wait_cycle, host_unloaded));
+  endfunction
+
+  // With PRESCALE 0 and T = 1, a SYNCING channel is expired at every visit of the sweep, so its
+  // timer event is raised in every cycle until the channels fail at RETRY_LIMIT 15. The SYNCs are
+  // kept from the far end, which never opens. Every CHAN_CMD write answered OKAY must be
+  // performed, and receive and issue events must still be granted.
+  // Under that load the other queues get every second cycle. Back-to-back SYNC_REQs, two words
+  // each, raise a receive event in every second cycle too, so the receive queue never runs empty
+  // and an issue event is granted only by taking its turn after a receive grant.
+  task automatic timer_load_case();
     logic [31:0] value;
-    int host_unloaded;
-    int rx_unloaded;
+    int host_unloaded[2];
+    int rx_unloaded[2];
     for (int c = 0; c < num_channels; c++)
       block_dut_control[c] = 1;
     tx_ready_percent = 100;
     rx_gap_percent = 0;
     host_gap_percent = 0;
 
-    grant_traffic();
-    host_unloaded = host_wait_longest;
-    rx_unloaded = rx_wait_longest;
+    grant_traffic(TYPE_ACK);
+    host_unloaded[0] = host_wait_longest;
+    rx_unloaded[0] = rx_wait_longest;
+    grant_traffic(TYPE_SYNC_REQ);
+    host_unloaded[1] = host_wait_longest;
+    rx_unloaded[1] = rx_wait_longest;
     configure(0, 1, 15);
 
     // Open, close and open again over every channel. A close is checked before the next open,
@@ -2331,19 +2349,14 @@ module swr_engine_tb;
       channel_command(c, 1, 3);
     for (int c = 0; c < 3; c++)
       channel_command(c, 2, 0);
-    grant_traffic();
+    grant_traffic(TYPE_ACK);
+    check_grant_waits(TYPE_ACK, rx_unloaded[0], host_unloaded[0]);
+    grant_traffic(TYPE_SYNC_REQ);
+    check_grant_waits(TYPE_SYNC_REQ, rx_unloaded[1], host_unloaded[1]);
     reg_write(REG_CHAN_SEL, num_channels - 1);
     reg_read(REG_CHAN_STATUS, value);
     expect_commands(0, 2, 1, 3, "open 3 and close");
     expect_commands(3, num_channels - 1, 0, 3, "open 3");
-    $display("timer load: longest wait of a word on rtr_rx %0d cycles (cycle %0d), of a host beat %0d cycles (cycle %0d), %0d and %0d without load",
-             rx_wait_longest, rx_wait_cycle, host_wait_longest, host_wait_cycle, rx_unloaded, host_unloaded);
-    if (rx_wait_longest > RX_WAIT_LIMIT)
-      fail($sformatf("rtr_rx_ready held low for %0d cycles under timer load up to cycle %0d, at most %0d allowed",
-                     rx_wait_longest, rx_wait_cycle, RX_WAIT_LIMIT));
-    if (host_wait_longest > host_unloaded + 5)
-      fail($sformatf("s_axis_tready held low for %0d cycles under timer load up to cycle %0d, %0d without load",
-                     host_wait_longest, host_wait_cycle, host_unloaded));
     if (value[1:0] != 2'(SEND_SYNCING))
       fail($sformatf("ch%0d CHAN_STATUS %08h, the timer load ended before the traffic", num_channels - 1, value));
 
