@@ -2380,6 +2380,95 @@ module swr_engine_tb;
     tx_ready_percent = 85;
   endtask
 
+  // Slot 10 waits for its resend behind a stalled rtr_tx while its channel expires again. With every
+  // slot free, a window of 8 takes slots 0 to 7, two segments of a second channel take 8 and 9,
+  // and the lone segment of a third channel takes 10. With ACKs held back and a fourth channel's
+  // 128-byte segment holding the framer behind the stall, the first expiry queues a resend bundle
+  // for each of the three. Every later expiry finds those numbers queued for resend, so it resends
+  // nothing and leaves retry at 1.
+  // Ticks of 2048 cycles with T = 2 keep every deadline behind the stall, and PRESCALE 3 then
+  // brings an expiry every few sweep rounds. TIMEOUT 4000 before the release keeps the next
+  // deadline behind the far end's ACK, so each number goes out once more.
+  // The channels lie four apart. The three queued bundles leave room for one more, and the sweep
+  // passes over an expired channel until the timer event before it has found nothing to resend,
+  // three cycles later.
+  task automatic queued_resend_case(int base);
+    int channels[4] = '{base, base + 4, base + 8, base + 12};
+    int lone = channels[2];
+    int framed = channels[3];
+    int expected_resends[4] = '{8, 2, 1, 0};
+    int expected_retry[4] = '{1, 1, 1, 0};
+    int sent_before = count_tx_new;
+    int resent;
+    logic [31:0] value;
+    block_peer_ack = 1;
+    tx_ready_percent = 100;
+    host_gap_percent = 0;
+    configure(16'h07FF, 2, 15);
+    foreach (channels[k])
+      resends_sent[channels[k]] = 0;
+    host_message(channels[0], 8 * 128);
+    host_message(channels[1], 2 * 128);
+    host_message(lone, 16);
+    for (int i = 0; i < 200 && count_tx_new - sent_before < 11; i++)
+      wait_cycles(5);
+    if (count_tx_new - sent_before != 11)
+      fail($sformatf("%0d of 11 segments sent before the stall", count_tx_new - sent_before));
+
+    // stall with a segment in the framer
+    tx_ready_percent = 0;
+    host_message(framed, 128);
+    for (int i = 0; i < 200 && !(rtr_tx_valid && rtr_tx_data[31:24] == 8'(framed)); i++)
+      wait_cycles(1);
+    if (!(rtr_tx_valid && rtr_tx_data[31:24] == 8'(framed)))
+      fail($sformatf("no ch%0d segment waited on the stalled rtr_tx", framed));
+    if (resends_sent[channels[0]] + resends_sent[channels[1]] + resends_sent[lone] != 0)
+      fail("a deadline passed before rtr_tx stalled");
+    reg_write(REG_PRESCALE, 3);
+
+    // expiries during the stall
+    reg_write(REG_CHAN_SEL, lone);
+    value = '0;
+    for (int i = 0; i < 40 && value[7:4] == 0; i++) begin
+      wait_cycles(100);
+      reg_read(REG_CHAN_STATUS, value);
+    end
+    if (value[7:4] == 0)
+      fail($sformatf("ch%0d CHAN_STATUS %08h, its deadline never expired", lone, value));
+    wait_cycles(16 * num_channels);
+    foreach (channels[k]) begin
+      reg_write(REG_CHAN_SEL, channels[k]);
+      reg_read(REG_CHAN_STATUS, value);
+      if (value[1:0] != 2'(SEND_OPEN) || value[7:4] != expected_retry[k])
+        fail($sformatf("ch%0d CHAN_STATUS %08h during the stall, expected OPEN with retry %0d", channels[k], value,
+                       expected_retry[k]));
+    end
+
+    // release
+    reg_write(REG_TIMEOUT, 4000);
+    wait_cycles(8 * num_channels);
+    tx_ready_percent = 100;
+    resent = 0;
+    for (int i = 0; i < 200 && resent < 11; i++) begin
+      wait_cycles(10);
+      resent = 0;
+      foreach (channels[k])
+        resent += resends_sent[channels[k]];
+    end
+    wait_cycles(200);
+    foreach (channels[k])
+      if (resends_sent[channels[k]] != expected_resends[k])
+        fail($sformatf("ch%0d resent %0d segments after the stall, expected %0d", channels[k],
+                       resends_sent[channels[k]], expected_resends[k]));
+    block_peer_ack = 0;
+    foreach (channels[k])
+      peer.ack_pending[channels[k]] = 1;
+    wait_traffic(60000);
+    host_gap_percent = 20;
+    tx_ready_percent = 85;
+    configure(0, 140, 15);
+  endtask
+
   task automatic run_late_ack();
     timer_load_case();
     configure(0, 140, 15);
@@ -2397,6 +2486,7 @@ module swr_engine_tb;
     host_gap_percent = 20;
     queued_close_case(3, 4);
     slot_census(8);
+    queued_resend_case(8);
   endtask
 
   // stalled rtr_tx
