@@ -2381,11 +2381,11 @@ module swr_engine_tb;
   endtask
 
   // Slot 10 waits for its resend behind a stalled rtr_tx while its channel expires again. With every
-  // slot free, a window of 8 takes slots 0 to 7, two segments of a second channel take 8 and 9,
-  // and the lone segment of a third channel takes 10. With ACKs held back and a fourth channel's
-  // 128-byte segment holding the framer behind the stall, the first expiry queues a resend bundle
-  // for each of the three. Every later expiry finds those numbers queued for resend, so it resends
-  // nothing and leaves retry at 1.
+  // slot free, a window of 8 takes slots 0 to 7, the lone segment of a second channel takes 8, and
+  // two segments of a third channel take 9 and 10, so slot 10 is second in its bundle. With ACKs
+  // held back and a fourth channel's 128-byte segment holding the framer behind the stall, the
+  // first expiry queues a resend bundle for each of the three. Every later expiry finds those
+  // numbers queued for resend, so it resends nothing and leaves retry at 1.
   // Ticks of 2048 cycles with T = 2 keep every deadline behind the stall, and PRESCALE 3 then
   // brings an expiry every few sweep rounds. TIMEOUT 4000 before the release keeps the next
   // deadline behind the far end's ACK, so each number goes out once more.
@@ -2394,9 +2394,9 @@ module swr_engine_tb;
   // three cycles later.
   task automatic queued_resend_case(int base);
     int channels[4] = '{base, base + 4, base + 8, base + 12};
-    int lone = channels[2];
+    int pair = channels[2];
     int framed = channels[3];
-    int expected_resends[4] = '{8, 2, 1, 0};
+    int expected_resends[4] = '{8, 1, 2, 0};
     int expected_retry[4] = '{1, 1, 1, 0};
     int sent_before = count_tx_new;
     int resent;
@@ -2408,8 +2408,8 @@ module swr_engine_tb;
     foreach (channels[k])
       resends_sent[channels[k]] = 0;
     host_message(channels[0], 8 * 128);
-    host_message(channels[1], 2 * 128);
-    host_message(lone, 16);
+    host_message(channels[1], 16);
+    host_message(pair, 2 * 128);
     for (int i = 0; i < 200 && count_tx_new - sent_before < 11; i++)
       wait_cycles(5);
     if (count_tx_new - sent_before != 11)
@@ -2422,19 +2422,19 @@ module swr_engine_tb;
       wait_cycles(1);
     if (!(rtr_tx_valid && rtr_tx_data[31:24] == 8'(framed)))
       fail($sformatf("no ch%0d segment waited on the stalled rtr_tx", framed));
-    if (resends_sent[channels[0]] + resends_sent[channels[1]] + resends_sent[lone] != 0)
+    if (resends_sent[channels[0]] + resends_sent[channels[1]] + resends_sent[pair] != 0)
       fail("a deadline passed before rtr_tx stalled");
     reg_write(REG_PRESCALE, 3);
 
     // expiries during the stall
-    reg_write(REG_CHAN_SEL, lone);
+    reg_write(REG_CHAN_SEL, pair);
     value = '0;
     for (int i = 0; i < 40 && value[7:4] == 0; i++) begin
       wait_cycles(100);
       reg_read(REG_CHAN_STATUS, value);
     end
     if (value[7:4] == 0)
-      fail($sformatf("ch%0d CHAN_STATUS %08h, its deadline never expired", lone, value));
+      fail($sformatf("ch%0d CHAN_STATUS %08h, its deadline never expired", pair, value));
     wait_cycles(16 * num_channels);
     foreach (channels[k]) begin
       reg_write(REG_CHAN_SEL, channels[k]);
