@@ -2282,10 +2282,10 @@ module swr_engine_tb;
     end
   endtask
 
-  // Back-to-back minimal segments on rtr_rx (ACKs, which a channel that is not OPEN ignores) and
-  // one-byte host messages on the closed channels 0 to 2, each of which is discarded after its
-  // issue event.
-  task automatic grant_traffic();
+  // Back-to-back minimal segments of one kind on rtr_rx (ACK or SYNC_REQ, which a channel that is
+  // not OPEN ignores) and one-byte host messages on the closed channels 0 to 2, each of which is
+  // discarded after its issue event.
+  task automatic grant_traffic(int kind);
     int start = cycle;
     rx_wait_run = 0;
     rx_wait_longest = 0;
@@ -2294,8 +2294,8 @@ module swr_engine_tb;
     watch_waits = 1;
     for (int i = 0; i < 40; i++) begin
       logic [31:0] words[$];
-      swr_segment ack = swr_segment::control(3 + i % (num_channels - 3), TYPE_ACK, 0, 0);
-      ack.encode(words);
+      swr_segment segment = swr_segment::control(3 + i % (num_channels - 3), kind, 0, 0);
+      segment.encode(words);
       queue_to_dut(null, 0, words, 1);
     end
     for (int i = 0; i < 12; i++)
@@ -2308,29 +2308,47 @@ module swr_engine_tb;
     watch_waits = 0;
   endtask
 
-  // With PRESCALE 0 and T = 1, a SYNCING channel is expired at every visit of the sweep, so its
-  // timer event is raised in every cycle until the channels fail at RETRY_LIMIT 15. The SYNCs are
-  // kept from the far end, which never opens. Every CHAN_CMD write answered OKAY must be
-  // performed, and receive and issue events must still be granted.
   // An event at its queue's head is granted within 6 cycles. A receive event waits in the parser
   // while the queue is full, and it enters the queue in the cycle after the head's grant, with one
   // more cycle for the port's registered ready, so rtr_rx_ready is low for at most 8 cycles of a
   // waiting word. An issue event is alone in its queue, so a host beat waits at most 5 cycles
   // longer than with no load.
-  task automatic timer_load_case();
+  function automatic void check_grant_waits(int kind, int rx_unloaded, int host_unloaded);
     localparam int RX_WAIT_LIMIT = 8;
+    $display("timer load, %s on rtr_rx: longest wait of a word on rtr_rx %0d cycles (cycle %0d), of a host beat %0d cycles (cycle %0d), %0d and %0d without load",
+             type_name(kind), rx_wait_longest, rx_wait_cycle, host_wait_longest, host_wait_cycle, rx_unloaded,
+             host_unloaded);
+    if (rx_wait_longest > RX_WAIT_LIMIT)
+      fail($sformatf("rtr_rx_ready held low for %0d cycles under timer load and %s segments up to cycle %0d, at most %0d allowed",
+                     rx_wait_longest, type_name(kind), rx_wait_cycle, RX_WAIT_LIMIT));
+    if (host_wait_longest > host_unloaded + 5)
+      fail($sformatf("s_axis_tready held low for %0d cycles under timer load and %s segments up to cycle %0d, %0d without load",
+                     host_wait_longest, type_name(kind), host_wait_cycle, host_unloaded));
+  endfunction
+
+  // With PRESCALE 0 and T = 1, a SYNCING channel is expired at every visit of the sweep, so its
+  // timer event is raised in every cycle until the channels fail at RETRY_LIMIT 15. The SYNCs are
+  // kept from the far end, which never opens. Every CHAN_CMD write answered OKAY must be
+  // performed, and receive and issue events must still be granted.
+  // Under that load the other queues get every second cycle. Back-to-back SYNC_REQs, two words
+  // each, raise a receive event in every second cycle too, so the receive queue never runs empty
+  // and an issue event is granted only by taking its turn after a receive grant.
+  task automatic timer_load_case();
     logic [31:0] value;
-    int host_unloaded;
-    int rx_unloaded;
+    int host_unloaded[2];
+    int rx_unloaded[2];
     for (int c = 0; c < num_channels; c++)
       block_dut_control[c] = 1;
     tx_ready_percent = 100;
     rx_gap_percent = 0;
     host_gap_percent = 0;
 
-    grant_traffic();
-    host_unloaded = host_wait_longest;
-    rx_unloaded = rx_wait_longest;
+    grant_traffic(TYPE_ACK);
+    host_unloaded[0] = host_wait_longest;
+    rx_unloaded[0] = rx_wait_longest;
+    grant_traffic(TYPE_SYNC_REQ);
+    host_unloaded[1] = host_wait_longest;
+    rx_unloaded[1] = rx_wait_longest;
     configure(0, 1, 15);
 
     // Open, close and open again over every channel. A close is checked before the next open,
@@ -2352,19 +2370,14 @@ module swr_engine_tb;
       channel_command(c, 1, 3);
     for (int c = 0; c < 3; c++)
       channel_command(c, 2, 0);
-    grant_traffic();
+    grant_traffic(TYPE_ACK);
+    check_grant_waits(TYPE_ACK, rx_unloaded[0], host_unloaded[0]);
+    grant_traffic(TYPE_SYNC_REQ);
+    check_grant_waits(TYPE_SYNC_REQ, rx_unloaded[1], host_unloaded[1]);
     reg_write(REG_CHAN_SEL, num_channels - 1);
     reg_read(REG_CHAN_STATUS, value);
     expect_commands(0, 2, 1, 3, "open 3 and close");
     expect_commands(3, num_channels - 1, 0, 3, "open 3");
-    $display("timer load: longest wait of a word on rtr_rx %0d cycles (cycle %0d), of a host beat %0d cycles (cycle %0d), %0d and %0d without load",
-             rx_wait_longest, rx_wait_cycle, host_wait_longest, host_wait_cycle, rx_unloaded, host_unloaded);
-    if (rx_wait_longest > RX_WAIT_LIMIT)
-      fail($sformatf("rtr_rx_ready held low for %0d cycles under timer load up to cycle %0d, at most %0d allowed",
-                     rx_wait_longest, rx_wait_cycle, RX_WAIT_LIMIT));
-    if (host_wait_longest > host_unloaded + 5)
-      fail($sformatf("s_axis_tready held low for %0d cycles under timer load up to cycle %0d, %0d without load",
-                     host_wait_longest, host_wait_cycle, host_unloaded));
     if (value[1:0] != 2'(SEND_SYNCING))
       fail($sformatf("ch%0d CHAN_STATUS %08h, the timer load ended before the traffic", num_channels - 1, value));
 
@@ -2388,6 +2401,95 @@ module swr_engine_tb;
     tx_ready_percent = 85;
   endtask
 
+  // Slot 10 waits for its resend behind a stalled rtr_tx while its channel expires again. With every
+  // slot free, a window of 8 takes slots 0 to 7, the lone segment of a second channel takes 8, and
+  // two segments of a third channel take 9 and 10, so slot 10 is second in its bundle. With ACKs
+  // held back and a fourth channel's 128-byte segment holding the framer behind the stall, the
+  // first expiry queues a resend bundle for each of the three. Every later expiry finds those
+  // numbers queued for resend, so it resends nothing and leaves retry at 1.
+  // Ticks of 2048 cycles with T = 2 keep every deadline behind the stall, and PRESCALE 3 then
+  // brings an expiry every few sweep rounds. TIMEOUT 4000 before the release keeps the next
+  // deadline behind the far end's ACK, so each number goes out once more.
+  // The channels lie four apart. The three queued bundles leave room for one more, and the sweep
+  // passes over an expired channel until the timer event before it has found nothing to resend,
+  // three cycles later.
+  task automatic queued_resend_case(int base);
+    int channels[4] = '{base, base + 4, base + 8, base + 12};
+    int pair = channels[2];
+    int framed = channels[3];
+    int expected_resends[4] = '{8, 1, 2, 0};
+    int expected_retry[4] = '{1, 1, 1, 0};
+    int sent_before = count_tx_new;
+    int resent;
+    logic [31:0] value;
+    block_peer_ack = 1;
+    tx_ready_percent = 100;
+    host_gap_percent = 0;
+    configure(16'h07FF, 2, 15);
+    foreach (channels[k])
+      resends_sent[channels[k]] = 0;
+    host_message(channels[0], 8 * 128);
+    host_message(channels[1], 16);
+    host_message(pair, 2 * 128);
+    for (int i = 0; i < 200 && count_tx_new - sent_before < 11; i++)
+      wait_cycles(5);
+    if (count_tx_new - sent_before != 11)
+      fail($sformatf("%0d of 11 segments sent before the stall", count_tx_new - sent_before));
+
+    // stall with a segment in the framer
+    tx_ready_percent = 0;
+    host_message(framed, 128);
+    for (int i = 0; i < 200 && !(rtr_tx_valid && rtr_tx_data[31:24] == 8'(framed)); i++)
+      wait_cycles(1);
+    if (!(rtr_tx_valid && rtr_tx_data[31:24] == 8'(framed)))
+      fail($sformatf("no ch%0d segment waited on the stalled rtr_tx", framed));
+    if (resends_sent[channels[0]] + resends_sent[channels[1]] + resends_sent[pair] != 0)
+      fail("a deadline passed before rtr_tx stalled");
+    reg_write(REG_PRESCALE, 3);
+
+    // expiries during the stall
+    reg_write(REG_CHAN_SEL, pair);
+    value = '0;
+    for (int i = 0; i < 40 && value[7:4] == 0; i++) begin
+      wait_cycles(100);
+      reg_read(REG_CHAN_STATUS, value);
+    end
+    if (value[7:4] == 0)
+      fail($sformatf("ch%0d CHAN_STATUS %08h, its deadline never expired", pair, value));
+    wait_cycles(16 * num_channels);
+    foreach (channels[k]) begin
+      reg_write(REG_CHAN_SEL, channels[k]);
+      reg_read(REG_CHAN_STATUS, value);
+      if (value[1:0] != 2'(SEND_OPEN) || value[7:4] != expected_retry[k])
+        fail($sformatf("ch%0d CHAN_STATUS %08h during the stall, expected OPEN with retry %0d", channels[k], value,
+                       expected_retry[k]));
+    end
+
+    // release
+    reg_write(REG_TIMEOUT, 4000);
+    wait_cycles(8 * num_channels);
+    tx_ready_percent = 100;
+    resent = 0;
+    for (int i = 0; i < 200 && resent < 11; i++) begin
+      wait_cycles(10);
+      resent = 0;
+      foreach (channels[k])
+        resent += resends_sent[channels[k]];
+    end
+    wait_cycles(200);
+    foreach (channels[k])
+      if (resends_sent[channels[k]] != expected_resends[k])
+        fail($sformatf("ch%0d resent %0d segments after the stall, expected %0d", channels[k],
+                       resends_sent[channels[k]], expected_resends[k]));
+    block_peer_ack = 0;
+    foreach (channels[k])
+      peer.ack_pending[channels[k]] = 1;
+    wait_traffic(60000);
+    host_gap_percent = 20;
+    tx_ready_percent = 85;
+    configure(0, 140, 15);
+  endtask
+
   task automatic run_late_ack();
     timer_load_case();
     configure(0, 140, 15);
@@ -2405,6 +2507,7 @@ module swr_engine_tb;
     host_gap_percent = 20;
     queued_close_case(3, 4);
     slot_census(8);
+    queued_resend_case(8);
   endtask
 
   // stalled rtr_tx
