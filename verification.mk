@@ -30,7 +30,7 @@ CLOCK_STEPS = clock-slow-func clock-slow-shift clock-fast-func clock-fast-shift
 SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) floorplan
 # The backoff ECO revision's steps, with their rules in eco/eco.mk
 ECO_CLOCK_STEPS = eco-clock-slow-func eco-clock-slow-shift eco-clock-fast-func eco-clock-fast-shift
-ECO_SIGNOFF_STEPS = eco-command eco-xprop eco-trace eco-scan $(ECO_CLOCK_STEPS) eco-floorplan
+ECO_SIGNOFF_STEPS = eco-command eco-xprop eco-trace eco-scan $(ECO_CLOCK_STEPS) eco-floorplan eco-cells
 
 # make signoff builds and judges both revisions; signoff-base and signoff-eco judge one each
 .PHONY: signoff signoff-base signoff-eco $(addprefix signoff-,$(SIGNOFF_STEPS))

@@ -100,7 +100,9 @@ Target                           What it runs
 ``make layout-eco-grt``          the same up to global routing, for a quick look at the change
 ``make signoff-eco``             ``signoff run signoff/swr_engine_eco.toml`` on the ECO layout
                                  (the [frozen] table against the base and the 250-cell goal), and
-                                 our own checks on it
+                                 our own checks on it. Among them ``tests/eco/cell_count.py``
+                                 counts the cells added and moved against 250 with the antenna
+                                 diodes, which the command's goal leaves out.
 ================================ ================================================================
 
 The bench takes the revision from the define. The basic run writes all ones to CTRL and expects

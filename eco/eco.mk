@@ -69,6 +69,8 @@ signoff-eco-xprop: STEP = RTL_DIR=$(ECO_BUILD)/rtl OUT_DIR=build/xprop_eco tests
 signoff-eco-trace: STEP = tests/eco/run_trace.sh $(ECO_TRACE_TESTS)
 signoff-eco-scan: STEP = OUT_DIR=$(SIGNOFF_OWN)/eco-scan tests/scan/run_flush.sh $(ECO_FINAL_ODB)
 signoff-eco-floorplan: STEP = ODB=$(ECO_FINAL_ODB) SYNTH_STAT=$(FLOW_WORK)/reports/sky130hd/swr_engine/base/synth_stat.txt openroad -no_splash -exit -threads 1 tests/floorplan/check_floorplan.tcl
+# Every added cell counts against the limit, antenna diodes included, which the command's goal leaves out
+signoff-eco-cells: STEP = python3 tests/eco/cell_count.py $(FLOW_RESULTS)/6_final.def $(ECO_LAYOUT_RESULTS)/6_final.def
 
 $(addprefix signoff-,$(ECO_CLOCK_STEPS)): signoff-eco-command
 $(addprefix signoff-,$(ECO_CLOCK_STEPS)): CORNER = $(word 4,$(subst -, ,$@))

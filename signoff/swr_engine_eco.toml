@@ -36,6 +36,8 @@ except = ["u_regs/backoff*"]
 reason = "the BACKOFF flop is a new sink of an existing ungated eng_clk leaf, and no clock cell is added or moved"
 
 # ECO limit of the specification: at most 250 standard cells added or moved
+# The command's figure leaves antenna diodes out. The step eco-cells of make signoff-eco
+# (tests/eco/cell_count.py) counts every added cell, diodes included, against the same 250.
 [[goal]]
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved"
