@@ -48,6 +48,10 @@ $(FLOW_STAMPS)/cts.sha: FORCE
 	@python3 flow/scripts/content_stamp.py $@ $(CTS_INPUTS)
 
 # SRAM run-time views: Liberty without the 0.04 ns slew cap, LEF with gate areas on inputs
+# The kit's tables reach 0.04 ns of input slew, and no kit cell meets that cap on the address and
+# mask pins. Without it the SDC's 1.0 ns binds them in the flow, because OpenSTA applies the
+# library's default_max_transition of 0.5 ns to outputs only. tests/sram_slew holds them to 0.5 ns
+# at ss on the final layout.
 # OpenSTA keeps a library once per session, so each corner reads a copy of its own name.
 $(FLOW_VIEWS)/%_slow.lib $(FLOW_VIEWS)/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)

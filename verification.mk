@@ -27,10 +27,12 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_CORNER_slow = ss_100C_1v60
 SIGNOFF_CORNER_fast = ff_n40C_1v95
 CLOCK_STEPS = clock-slow-func clock-slow-shift clock-fast-func clock-fast-shift
-SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) floorplan
+SRAM_SLEW_STEPS = sram-slew-func sram-slew-shift
+SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) $(SRAM_SLEW_STEPS) floorplan
 # The backoff ECO revision's steps, with their rules in eco/eco.mk
 ECO_CLOCK_STEPS = eco-clock-slow-func eco-clock-slow-shift eco-clock-fast-func eco-clock-fast-shift
-ECO_SIGNOFF_STEPS = eco-command eco-xprop eco-trace eco-scan $(ECO_CLOCK_STEPS) eco-floorplan eco-cells
+ECO_SRAM_SLEW_STEPS = eco-sram-slew-func eco-sram-slew-shift
+ECO_SIGNOFF_STEPS = eco-command eco-xprop eco-trace eco-scan $(ECO_CLOCK_STEPS) $(ECO_SRAM_SLEW_STEPS) eco-floorplan eco-cells
 
 # make signoff builds and judges both revisions; signoff-base and signoff-eco judge one each
 .PHONY: signoff signoff-base signoff-eco $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -56,6 +58,12 @@ $(addprefix signoff-,$(CLOCK_STEPS)): CORNER = $(word 3,$(subst -, ,$@))
 $(addprefix signoff-,$(CLOCK_STEPS)): STEP = ODB=$(FINAL_ODB) CORNER=$(CORNER) MODE=$(word 4,$(subst -, ,$@)) \
 	SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(CORNER)).spef FLOW_VIEWS=$(FLOW_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -exit -threads 4 tests/clock/check_clock_tree.tcl
+
+# SRAM address and mask slew at ss, on the same parasitics
+$(addprefix signoff-,$(SRAM_SLEW_STEPS)): signoff-command
+$(addprefix signoff-,$(SRAM_SLEW_STEPS)): STEP = ODB=$(FINAL_ODB) MODE=$(word 4,$(subst -, ,$@)) \
+	SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef FLOW_VIEWS=$(FLOW_VIEWS) \
+	openroad -no_splash -exit -threads 4 tests/sram_slew/check_sram_slew.tcl
 
 $(addprefix signoff-,$(SIGNOFF_STEPS)): gds
 	@mkdir -p $(SIGNOFF_OWN)

@@ -429,9 +429,11 @@ the final database, with the origin at the die's south-west corner:
 The kit has only a typical Liberty view of these macros (TT, 1.8 V, 25 C), and every corner of the
 block's timing reads it with a 10% derate each way. Timing figures that rest on it are estimates.
 The flow reads a copy without the view's 0.04 ns slew limit on address and mask pins, which no cell
-meets, and the block's 1.0 ns design-wide limit binds those pins instead. The block's abstract and
-timing models cover the macros, but chip-level LVS and any simulation of the netlist need the kit's
-own views of them.
+meets, and the block's 1.0 ns design-wide limit binds those pins instead. The kit's tables reach
+0.04 ns of input slew only, so ``make signoff`` also holds the pins to the library's
+default_max_transition of 0.5 ns at ss on the final layout (``tests/sram_slew``). The block's
+abstract and timing models cover the macros, but chip-level LVS and any simulation of the netlist
+need the kit's own views of them.
 
 Power
 -----

@@ -78,6 +78,11 @@ $(addprefix signoff-,$(ECO_CLOCK_STEPS)): STEP = ODB=$(ECO_FINAL_ODB) CORNER=$(C
 	SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(CORNER)).spef FLOW_VIEWS=$(FLOW_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -exit -threads 4 tests/clock/check_clock_tree.tcl
 
+$(addprefix signoff-,$(ECO_SRAM_SLEW_STEPS)): signoff-eco-command
+$(addprefix signoff-,$(ECO_SRAM_SLEW_STEPS)): STEP = ODB=$(ECO_FINAL_ODB) MODE=$(word 5,$(subst -, ,$@)) \
+	SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef FLOW_VIEWS=$(FLOW_VIEWS) \
+	openroad -no_splash -exit -threads 4 tests/sram_slew/check_sram_slew.tcl
+
 # The ECO's synthesized netlist is the sign-off command's reference for equivalence
 $(addprefix signoff-,$(ECO_SIGNOFF_STEPS)): $(ECO_LAYOUT_RESULTS)/6_final.gds eco-synth
 	@mkdir -p $(SIGNOFF_OWN)
