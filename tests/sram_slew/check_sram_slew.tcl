@@ -128,7 +128,7 @@ if {[llength $unconnected]} {
   lappend failures "[llength $unconnected] pins without a net, [lindex $unconnected 0] first"
 }
 if {[llength $bare]} {
-  lappend failures "[llength $bare] pins whose net has no SPEF parasitics, [lindex $bare 0] first"
+  lappend failures "[llength $bare] of [llength $pins] pins on nets without SPEF parasitics, [lindex $bare 0] first"
 }
 if {![llength $slews]} {
   lappend failures "no address or mask pin found"
