@@ -121,7 +121,7 @@ Layout: runs/eco_layout_10.rst on the previous base, route_repair_5 (6_final.odb
 | flow/ | ORFS configuration and the project's hook scripts |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and the review table |
-| tests/ | the project's own checks (floorplan, trace, four-state simulation, clock tree, scan flush, the sign-off summary) |
+| tests/ | the project's own checks (floorplan, trace, four-state simulation, clock tree, SRAM pin slew, ECO cell count, scan flush, the sign-off summary) |
 | eco/ | the backoff ECO: its RTL patch, the layout script and its notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -156,19 +156,21 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make xprop` | four-state simulation in Icarus |
 | `make model` | the Murphi models |
 
-`make signoff` runs nine steps for each revision and prints one line for each: the sign-off
-command (`signoff run signoff/swr_engine.toml`, and `signoff/swr_engine_eco.toml` for the ECO,
-with `SIGNOFF_CORES` cores, 8 by default), the four-state simulation, the port trace (for the ECO,
-its BACKOFF-clear traces against the base), the scan flush through every chain of the final
+`make signoff` runs eleven steps for the base and twelve for the ECO, and prints one line for each:
+the sign-off command (`signoff run signoff/swr_engine.toml`, and `signoff/swr_engine_eco.toml` for
+the ECO, with `SIGNOFF_CORES` cores, 8 by default), the four-state simulation, the port trace (for
+the ECO, its BACKOFF-clear traces against the base), the scan flush through every chain of the final
 database, the insertion-delay and skew check at both corners in both modes on the parasitics that
-the sign-off command extracted, and the floorplan check (3:2 die, 45% starting utilization,
-macros, pins and scan chains). Run it with `-k`, so that every step runs even when another fails.
-The logs are kept in build/signoff/own/, and tests/signoff/summary.sh prints one line a step and
-fails the target if any step failed. A command step passes only on the verdict SIGNOFF PASS.
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv. Every ORFS call runs with -j1, since its
-multi-step targets race under a parallel make. From a clean checkout on seven cores the base took
-4.5 hours to GDS with the repair stage after routing, alongside other runs
-(runs/clean_build_1.rst), and about 40 minutes of sign-off on eight.
+the sign-off command extracted, the slew at ss on every SRAM address and mask pin in both modes
+against the library's 0.5 ns, and the floorplan check (3:2 die, 45% starting utilization, macros,
+pins and scan chains). The ECO adds a count of its cells added, moved, resized and removed against
+the base's final DEF, antenna diodes included, which fails over 250 added or moved. Run it with
+`-k`, so that every step runs even when another fails. The logs are kept in build/signoff/own/, and
+tests/signoff/summary.sh prints one line a step and fails the target if any step failed. A command
+step passes only on the verdict SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. Every
+ORFS call runs with -j1, since its multi-step targets race under a parallel make. From a clean
+checkout on seven cores the base took 4.5 hours to GDS with the repair stage after routing,
+alongside other runs (runs/clean_build_1.rst), and about 40 minutes of sign-off on eight.
 
 ## Open work
 
