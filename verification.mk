@@ -25,12 +25,13 @@ SIGNOFF_CORES ?= 8
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 # The sign-off command names each SPEF after its corner, here the kit's default corners
 SIGNOFF_CORNER_slow = ss_100C_1v60
+SIGNOFF_CORNER_typical = tt_025C_1v80
 SIGNOFF_CORNER_fast = ff_n40C_1v95
-CLOCK_STEPS = clock-slow-func clock-slow-shift clock-fast-func clock-fast-shift
+CLOCK_STEPS = clock-slow-func clock-slow-shift clock-typical-func clock-fast-func clock-fast-shift
 SRAM_SLEW_STEPS = sram-slew-func sram-slew-shift
 SIGNOFF_STEPS = command xprop trace scan $(CLOCK_STEPS) $(SRAM_SLEW_STEPS) floorplan
 # The backoff ECO revision's steps, with their rules in eco/eco.mk
-ECO_CLOCK_STEPS = eco-clock-slow-func eco-clock-slow-shift eco-clock-fast-func eco-clock-fast-shift
+ECO_CLOCK_STEPS = eco-clock-slow-func eco-clock-slow-shift eco-clock-typical-func eco-clock-fast-func eco-clock-fast-shift
 ECO_SRAM_SLEW_STEPS = eco-sram-slew-func eco-sram-slew-shift
 ECO_SIGNOFF_STEPS = eco-command eco-xprop eco-trace eco-scan $(ECO_CLOCK_STEPS) $(ECO_SRAM_SLEW_STEPS) eco-floorplan eco-cells
 

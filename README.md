@@ -156,12 +156,12 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make xprop` | four-state simulation in Icarus |
 | `make model` | the Murphi models |
 
-`make signoff` runs eleven steps for the base and twelve for the ECO, and prints one line for each:
+`make signoff` runs twelve steps for the base and thirteen for the ECO, and prints one line for each:
 the sign-off command (`signoff run signoff/swr_engine.toml`, and `signoff/swr_engine_eco.toml` for
 the ECO, with `SIGNOFF_CORES` cores, 8 by default), the four-state simulation, the port trace (for
 the ECO, its BACKOFF-clear traces against the base), the scan flush through every chain of the final
-database, the insertion-delay and skew check at both corners in both modes on the parasitics that
-the sign-off command extracted, the slew at ss on every SRAM address and mask pin in both modes
+database, the insertion-delay and skew check at ss and ff in both modes and at tt in func on the parasitics
+that the sign-off command extracted (it also prints the mean arrival at the registers), the slew at ss on every SRAM address and mask pin in both modes
 against the library's 0.5 ns, and the floorplan check (3:2 die, 45% starting utilization, macros,
 pins and scan chains). The ECO adds a count of its cells added, moved, resized and removed against
 the base's final DEF, antenna diodes included, which fails over 250 added or moved. Run it with
