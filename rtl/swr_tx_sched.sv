@@ -657,12 +657,14 @@ module swr_tx_sched
   assign leaving_pop = rtr_tx_valid & rtr_tx_ready & rtr_tx_eop;
   assign leaving_first = leaving[leaving_head];
 
+  // Icarus 13 cannot select a field of an unpacked array element, so each entry is copied out.
   always_comb begin
+    leaving_t younger;
     leaving_again = in_flight & (flight_slot == leaving_first.slot);
     for (int i = 1; i < LEAVING_DEPTH; i++) begin
+      younger = leaving[2'(leaving_head + 2'(i))];
       if (3'(i) < leaving_count) begin
-        leaving_again = leaving_again | (leaving[2'(leaving_head + 2'(i))].data &
-                                         (leaving[2'(leaving_head + 2'(i))].slot == leaving_first.slot));
+        leaving_again = leaving_again | (younger.data & (younger.slot == leaving_first.slot));
       end
     end
 
