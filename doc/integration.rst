@@ -7,8 +7,8 @@ register slave and interrupt are on ``fab_clk``. The behaviour at every port is 
 specification (doc/interface.rst). These notes list what the chip around the block must provide
 and respect, with the figures of the layout that is handed over.
 
-Unless stated otherwise, the figures come from sign-off 4 on the route_6 layout
-(runs/signoff_4.rst, runs/route_6.rst), which is not signed off.
+Unless stated otherwise, the figures come from the base revision's rtl_mend_1 layout with sign-off 8
+(runs/rtl_mend_1.rst), which is not signed off. A figure from an earlier layout names it.
 
 Hand-off views
 --------------
@@ -76,70 +76,49 @@ Engine clock insertion delay
 ----------------------------
 
 The figure that the router and the bus bridge balance to is the mean arrival of ``eng_clk`` at the
-block's registers, measured from the ``eng_clk`` pin. Every port delay in our SDC is taken against
+block's port registers, measured from the ``eng_clk`` pin. Every port delay in our SDC is taken against
 it, so a neighbour whose port flops see the clock at that time gets exactly the budgets under Port
 timing. The chip tree should therefore deliver ``eng_clk`` to the block pin earlier than to the
 neighbours' port flops by this mean.
 
-.. list-table:: Base revision (route_repair_5 layout, sign-off 6) and ECO revision (ECO layout 8, ECO sign-off 3)
+The ECO revision has not yet been laid out on this base.
+
+.. list-table::
    :header-rows: 1
    :widths: 18 16 16 16 16 18
 
    * - corner
-     - mean arrival
-     - earliest sink
-     - latest sink
+     - mean arrival, port registers
+     - mean arrival, all registers
+     - earliest register
+     - latest register
      - skew
-     - port registers about the mean
-   * - ss_100C_1v60, base
-     - 3.091 ns
-     - 2.866 ns
-     - 3.506 ns
-     - 0.640 ns
-     - 0.256 ns
-   * - ss_100C_1v60, ECO
-     - 3.102 ns
-     - 2.875 ns
-     - 3.546 ns
-     - 0.671 ns
-     - 0.265 ns
-   * - tt_025C_1v80, base
-     - 1.724 ns
-     - not measured
-     - not measured
-     - not measured
-     - 0.116 ns
-   * - tt_025C_1v80, ECO
-     - 1.730 ns
-     - not measured
-     - not measured
-     - not measured
-     - 0.121 ns
-   * - ff_n40C_1v95, base
-     - 1.141 ns
-     - 1.054 ns
-     - 1.301 ns
-     - 0.247 ns
-     - 0.070 ns
-   * - ff_n40C_1v95, ECO
-     - 1.144 ns
-     - 1.058 ns
-     - 1.295 ns
-     - 0.237 ns
-     - 0.070 ns
+   * - ss_100C_1v60
+     - 3.121 ns
+     - 3.277 ns
+     - 2.946 ns
+     - 3.585 ns
+     - 0.639 ns
+   * - tt_025C_1v80
+     - 1.740 ns
+     - 1.827 ns
+     - 1.654 ns
+     - 1.982 ns
+     - 0.329 ns
+   * - ff_n40C_1v95
+     - 1.150 ns
+     - 1.207 ns
+     - 1.087 ns
+     - 1.307 ns
+     - 0.220 ns
 
-The mean arrivals and the port register spread come from the sign-off command's clocks check. The
-earliest and latest sinks and the skew come from our own clock check (tests/clock/check_clock_tree.tcl)
-in the same run, which reads the sign-off SPEF and measures only the slow and fast corners. At the
-slow corner the latest sink is 6 ps (base) and 46 ps (ECO) over the 3.5 ns cap and the skew
-0.040 and 0.071 ns over 0.6 ns; every one of the 250 port registers lies within 0.28 ns of the
-mean. The earliest sinks are event queue registers on leaves that the repair after routing moved
-up the tree for setup (runs/route_repair_5.rst). The ECO keeps the tree's cells and wires, adds
-one sink and sizes seven sinks in place; its figures move because every signal net around the tree is routed anew.
-``fab_clk`` reaches its registers 0.859 ns after its pin at ss, 0.490 ns at tt and 0.332 ns at ff
-in both revisions, with its 79 port registers within 0.01 ns of that mean. The timing models of the
-hand-off views carry the tree's arrival at each port register as clock tree path arcs
-(runs/views_3.rst, runs/views_5.rst).
+The port register mean is the figure to balance to. It comes from the sign-off command's clocks
+check, whose port registers all lie within 0.32 ns of it. The other columns come from our own
+clock check (tests/clock/check_clock_tree.tcl) on the sign-off's SPEF of each corner. At ss the
+latest register is 85 ps over the 3.5 ns cap and the skew 39 ps over 0.6 ns.
+``fab_clk`` reaches its port registers 0.831 ns after its pin at ss, 0.476 ns at tt and 0.324 ns
+at ff. The timing models of the hand-off views carry the tree's arrival at each port register as
+clock tree path arcs. The views have not yet been built for this layout.
 
 Pins
 ----
@@ -448,11 +427,10 @@ onto their met4 supply bars (vccd1, vssd1). The chip's grid must join every stra
 met5 is obstructed over the whole block apart from the supply pins.
 
 The block routes signals on met1 to met4 and power on met4 and met5. Its own static drop is held to
-3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 4
-found 0.96 mV (0.06%) with each SRAM taken as 5 mW. The drop of the chip grid adds to this, so the
-chip's IR budget must be shared out between the two levels. The block draws 109.2 mW on the
-sustained workload at the slow corner (101.3 mW on the route_4 layout, of which 73.6 mW was in
-the SRAMs).
+3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 8
+found 1.19 mV (0.07%) with each SRAM taken as 5 mW. The drop of the chip grid adds to this, so the
+chip's IR budget must be shared out between the two levels. The block draws 110.5 mW on the
+sustained workload at the slow corner, of which 73.6 mW is in the SRAMs.
 
 Base and ECO revisions
 ----------------------

@@ -72,3 +72,5 @@ bench_fold_1,ECO bench,,,,,,,,c77f0e2: backoff and backoff_cap cases folded into
 clock_plan_1_trials,tree stage (placement estimate),-1.571,,,,,,,tree trials t0 to t5 on clean_build_2's placement: early leaves for the queue heads and balanced gate copies took -1.796 to -1.571 ns after repair_design (skew 0.556 ns at the estimate); broadcast-net rebuild trials b1 to b3 on its tree stage -1.486 to -2.509 against -1.109 (not adopted)
 clock_plan_1,route repair,-0.051,-0.257,0.102,0,0,713627,82958,"clock window planned in the tree stage; tree stage -0.676, global route -0.147 (20% of endpoints gave the same), router database -0.745, stage estimate +0.035; first repair start stopped with DRT-0352 in its antenna round (rounds now allow congestion); diode on the run cleared the last antenna net"
 signoff_7,sign-off,-0.051,-0.257,0.102,,0,713627,82958,clock_plan_1 layout at 151d58c: antennas and tt clock slew pass; setup open (11 endpoints); own clock check 3.618 ns and 0.858 ns at ss (fails); retry read +0.168 ns; record renewed by an --only --record run
+rtl_mend_1,route repair,0.051,0,0.094,0,0,716849,,"grant, resend and reset mends (9ec0dab) from an empty build folder; tree stage +0.098 (margin 0.4), router database -0.249, repair estimate +0.129; 523 diodes in routing, 0 antenna nets after repair"
+signoff_8,sign-off,0.051,0,0.094,,0,716849,,"rtl_mend_1 layout: setup, clocks, antennas, DRC and LVS pass; electrical fails on one SRAM address pin at 1.027 ns; own clock check 3.585 and 0.639 ns at ss (fails); SRAM slew 21 of 172 pins over 0.5 ns; xprop failed on the layout's RTL (Icarus), passes at a97e8da; record renewed by an --only --record run"

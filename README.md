@@ -9,83 +9,68 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run clock_plan_1](runs/clock_plan_1.png)
+![routed GDS of swr_engine, run rtl_mend_1](runs/rtl_mend_1.png)
 
-The picture is the routed GDS of runs/clock_plan_1.rst, drawn by flow/scripts/gds_picture.py:
+The picture is the routed GDS of runs/rtl_mend_1.rst, drawn by flow/scripts/gds_picture.py:
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
 **Status: neither revision is signed off or released.** The base revision of record is the
-clock_plan_1 layout (runs/clock_plan_1.rst, sign-off 7 in runs/signoff_7.rst), built by
-`make -k signoff-base` from the tree stage on at commit 151d58c, on the synthesis, floorplan and
-placement of clean build 2, whose inputs are unchanged. The tree stage now plans the engine clock
-as a window for the table's loop: the event queues' head registers get leaves of their own one
-stage up the tree, and the clock gate copies above the channel records are balanced so that the
-records come later. The repair stage after routing no longer moves registers to earlier leaves,
-keeps full-size drivers on the leaves it splits, aims its antenna rounds 10% under each ratio and
-puts a diode under the violating wire of any net still over a ratio. Sign-off 7 passes antennas
-and the clock-pin slew at tt for the first time, with DRC, LVS, routing, power, IR drop, slew and
-capacitance, equivalence, the RTL match, gate-level runs, crossings, structure, coverage and
-mutants. Open: setup at ss (-0.051 ns on 11 endpoints, from -0.230 ns in sign-off 6) and the own
-clock check at ss (3.618 ns of insertion and 0.858 ns of skew, worse than the 3.506 and 0.640 ns of
-the previous base, since the extraction spreads the planned window wider than the tree stage's
-estimate). The retry count's slack through the timer copy's read, which the specification keeps at
-1.0 ns for the ECO, is +0.168 ns (+0.071 ns before). The previous base, the route_repair_5 layout
-(runs/route_repair_5.rst, sign-off 6), was built twice more from empty build folders, byte for
-byte from the router on (runs/clean_build_1.rst, runs/clean_build_2.rst); the new base has not yet
-been built from a clean checkout, and no release run has been made of it.
+rtl_mend_1 layout (runs/rtl_mend_1.rst, sign-off 8), built from an empty build folder by
+`make -k signoff-base` at commit 9ec0dab. That RTL bounds the table's grants, keeps a number from
+being resent while a copy of it is still inside the block, fails a channel at the retry limit
+before the nothing-to-resend test, and makes the AHB slave wait for the engine's state after a
+fabric reset (doc/design_review.rst, Review of the grant, resend and reset mends). Commit a97e8da
+then rewrote one expression that Icarus could not elaborate, with the same logic: the sign-off's
+equivalence and RTL checks pass at that commit against this layout, but the layout is not rebuilt
+byte for byte from it. Sign-off 8 meets setup at ss for the first time (+0.051 ns) and passes
+clocks, antennas, DRC, LVS, power, IR drop, equivalence, gate-level runs, coverage and mutants.
+Open: one SRAM address pin at 1.027 ns of slew at ss against the SDC's 1.0 ns, 21 of 172 SRAM
+address and mask pins over the library's 0.5 ns (own check), and the own clock check at ss (3.585
+ns of insertion and 0.639 ns of skew). The retry count keeps +0.540 ns through the timer copy's
+read, against the 1.0 ns asked for the ECO. No clean build, hand-off views or release run of this
+layout exist yet.
 
-The ECO revision of record is the layout ECO of runs/eco_layout_10.rst on the previous base
-(route_repair_5); `make signoff` at the current commit would run it on the new base, which has not
-been done. It has prefix adders of kit cells for the two capped sums, the late retry test as a
-nor2/nand2 tree on the mux4's second-stage select, two repair rounds (the second on global-route estimates, 15% under the slew limit), base
-registers that repair sizes up kept in place where fill allows, a buffer beside each register
-whose net still reads over the target, five antenna rounds, and a diode under the violating wire
-of any net still over a ratio. Its sign-off (runs/eco_signoff_5.rst) passes frozen, the cell goal
-(250 added, none moved, 11 resized in place, against 250), antennas, DRC, LVS, equivalence and
-every function check; it read SIGNOFF FAIL only because the pending list still held the antenna
-row, which is now removed. Open: the path from the record's retry count through the new select
-(-0.578 ns, from -1.373 in runs/eco_signoff_2.rst), four slew pins on one new net (1.057 ns, from
-96 pins) and the base's clock-pin slew at tt. The hand-off views of both revisions build
-(runs/views_3.rst, runs/views_7.rst); `signoff run --release` from the clean build fails on both
-revisions' open items (runs/release_2.rst for the base, runs/release_3.rst for the ECO). Release 3
-left the ECO's directed backoff runs out, since they stood in an extra bench, and one mutant in the
-backoff's doubling survived there. The backoff cases now run inside two of the design bench's
-twelve runs (basic and reset_fab, under the ECO's bench define), and the ECO's own mutant check
-catches that mutant with no extra bench (runs/bench_fold_1.rst). No release run has been made since.
+The ECO revision has no layout on this base or on the mended RTL. eco/backoff.patch applies to the
+current RTL, and the ECO bench passes with the new cases (`make eco-bench`). The last ECO layout,
+ECO layout 10 (runs/eco_layout_10.rst, ECO sign-off 5), was built on the route_repair_5 base with
+the RTL before the mends at commit 650c51b, and eco/layout_eco.tcl has not been run since. It added
+250 cells and 115 antenna diodes, 365 cells against the limit of 250, which the ECO's own cell count
+(tests/eco/cell_count.py, step eco-cells) now counts. Its open items are in signoff/pending.
 
 ## Targets and results
 
 ### Base revision
 
-Layout of record: runs/clock_plan_1.rst (6_final.odb SHA-256 fc11beed). The commit is the one at
+Layout of record: runs/rtl_mend_1.rst (6_final.odb SHA-256 6cb13af9). The commit is the one at
 which each run named in the last column was made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | -0.051 ns in func (11 of 18,433 endpoints, -0.257 ns in all); tt, ff and shift meet | signoff_7 | 151d58c |
-| hold, every corner and mode | >= 0 | +0.102 ns | signoff_7 | 151d58c |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.618 ns (own check, extracted); 1.29 ns at ff | signoff_7 | 151d58c |
-| engine clock skew, ss | <= 0.6 ns | 0.858 ns (own check); 0.264 ns at ff; sign-off's port skew passes | signoff_7 | 151d58c |
-| clock slew at register clock pins, tt | <= 150 ps | none over | signoff_7 | 151d58c |
-| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.168 ns (ss, sign-off 7's extraction); +2.975 ns from the retry flops | clock_plan_1 | 151d58c |
-| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,144 and 82,958 placed besides fill and taps | signoff_7 | 151d58c |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | +0.051 ns in func; tt, ff and shift meet | signoff_8 | 9ec0dab |
+| hold, every corner and mode | >= 0 | +0.094 ns | signoff_8 | 9ec0dab |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.585 ns (own check, extracted); 1.982 ns at tt, 1.307 ns at ff | signoff_8 | 9ec0dab |
+| engine clock skew, ss | <= 0.6 ns | 0.639 ns (own check); 0.329 ns at tt, 0.220 ns at ff; sign-off's port skew passes | signoff_8 | 9ec0dab |
+| clock slew at register clock pins, tt | <= 150 ps | 139.9 ps worst, none over | signoff_8 | 9ec0dab |
+| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.540 ns (ss, sign-off 8's extraction); +2.623 ns from the retry flops | rtl_mend_1 | 9ec0dab |
+| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,444 and 82,813 placed | signoff_8 | 9ec0dab |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_7 | 151d58c |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | clock_plan_1, signoff_7 | 151d58c |
-| antennas | none | none (one net cleared by a diode under its met1 run) | clock_plan_1, signoff_7 | 151d58c |
-| slew and capacitance limits | none over | none over | signoff_7 | 151d58c |
-| power on the workload, static IR drop at ss | <= 3% per rail | 110.0 mW, 0.06% drop | signoff_7 | 151d58c |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_1, signoff_8 | 9ec0dab |
+| antennas | none | none (523 diodes from the router's repair, none needed on a run) | rtl_mend_1, signoff_8 | 9ec0dab |
+| slew and capacitance limits | none over | 1 SRAM address pin at 1.027 ns against 1.0 at ss; capacitance none over | signoff_8 | 9ec0dab |
+| SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 1.027 ns worst, 21 of 172 pins over (own check, func; shift not run) | rtl_mend_1 | 9ec0dab |
+| power on the workload, static IR drop at ss | <= 3% per rail | 110.5 mW, 0.07% drop | signoff_8 | 9ec0dab |
 | table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_7, +test=workload | 151d58c |
 | sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_7, +test=workload | 151d58c |
-| bench, coverage, mutants | pass | 16/16 items, lines 96.9%, branches 92.1%, mutants 93.3% and 90.0% | signoff_7 | 151d58c |
-| gate-level runs, equivalence, RTL match | pass | pass | signoff_7 | 151d58c |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_7 | 151d58c |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_7 | 151d58c |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b | trace_1 | 97fe0f5 |
+| bench, coverage, mutants | pass | 16/16 items, lines 97.7%, branches 93.2%, mutants 93.3% and 90.0% | signoff_8 | 54541b7 |
+| gate-level runs, equivalence, RTL match | pass | pass; equivalence and RTL match also at a97e8da | signoff_8 | 9ec0dab, a97e8da |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_8 | 9ec0dab |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_8 | 9ec0dab |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b with the later fixes applied | signoff_8 | 9ec0dab |
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
-| hand-off views | build from the Makefile | built for the previous base (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes); not rebuilt for this one | views_3 | 2e42a57 |
+| hand-off views | build from the Makefile | not built for this layout; those of runs/views_3.rst are of the route_repair_5 base | views_3 | 2e42a57 |
 
 ### ECO revision (backoff)
 
@@ -97,7 +82,7 @@ Layout: runs/eco_layout_10.rst on the previous base, route_repair_5 (6_final.odb
 | BACKOFF clear | the base's port trace | identical on five runs (workload 9,508 cycles) | eco_signoff_5 (eco-trace) | 650c51b |
 | bench, coverage, mutants | as the base | 16/16 items with the backoff cases inside basic and reset_fab and no extra bench, lines 97.2%, branches 92.6%, mutants 93.3% and 90.0% (timeout_double[0] stuck at 0 caught), gate-level runs not repeated | bench_fold_1 (eco_signoff_5 with the extra bench) | c77f0e2 |
 | new registers | one | one (BACKOFF), on an existing eng_clk leaf; scan chain 4 grows to 994 and flushes | eco_signoff_5 | 650c51b |
-| cells added plus moved | <= 250 | 250 added, 0 moved, 11 resized in place, 0 removed (diodes not counted) | eco_signoff_5 | 650c51b |
+| cells added plus moved | <= 250 | 365 added (250 cells and 115 antenna diodes), 0 moved, 11 resized in place, 0 removed: a miss, listed in signoff/pending | eco_layout_10 | 650c51b |
 | macros, pins, outline, clock tree, placement frozen | unchanged | unchanged (frozen passes, one clock sink added) | eco_signoff_5 | 650c51b |
 | engine clock setup, ss | WNS >= 0 | -0.578 ns (354 of 18,435 endpoints, all on the retry count's path through the new select); the path from TIMEOUT meets | eco_signoff_5 | 650c51b |
 | hold, every corner and mode | >= 0 | +0.109 ns | eco_signoff_5 | 650c51b |
@@ -176,25 +161,20 @@ alongside other runs (runs/clean_build_1.rst), and about 40 minutes of sign-off 
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Base: setup at ss misses by 0.051 ns on 11 endpoints of the table's loop, from an event queue
-  into a channel record. Four approaches are on record: the closure changes of runs/route_6.rst
-  (-0.923 ns), repair after routing with every net routed anew (runs/route_repair_3.rst and
-  route_repair_4.rst, -0.465 and -0.413 ns), the clock edits chosen by a trial, with a setup margin
-  (runs/route_repair_5.rst, -0.230 ns), and the clock window planned in the tree stage
-  (runs/clock_plan_1.rst, -0.051 ns). A rebuild of the loop's broadcast nets by a stage budget made
-  every placement trial worse (runs/clock_plan_1.rst). On the worst path the record is still
-  clocked 0.097 ns before the queue head, so the late end of the window is the next lever; the
-  table's result registers should join the records there.
-- Base: the own clock check at ss reads 3.618 ns of insertion and 0.858 ns of skew on the new base
-  (3.506 and 0.640 ns before). The tree stage planned a window of 2.894 to 3.448 ns at placement
-  estimates, and the extraction spread it both ways: the early leaves of the queue heads, split
-  after routing, came earlier and the latest gated records later. The clock-pin slew at tt and the
-  antenna rule now pass (runs/signoff_7.rst).
-- Base: the retry count keeps +0.168 ns through the timer copy's read, not 1.0 ns
-  (runs/clock_plan_1.rst). No RTL change has been tried.
-- Base: the new layout has been built once, from the tree stage on; a clean build, its release
-  run and hand-off views are still to come, and the views of runs/views_3.rst are those of the
-  previous base.
+- Base: the SRAM address and mask pins reach 1.027 ns of slew at ss, over the SDC's 1.0 ns on one
+  pin and over the library's 0.5 ns on 21 of 172 (runs/rtl_mend_1.rst). The flow's run-time views
+  delete the Liberty's 0.04 ns cap, and OpenSTA applies default_max_transition to outputs only, so
+  the flow repairs these pins to 1.0 ns. Views that keep a 0.5 ns cap go into the next layout.
+- Base: the own clock check at ss reads 3.585 ns of insertion and 0.639 ns of skew (3.618 and
+  0.858 ns on clock_plan_1); tt and ff pass.
+- Base: the retry count keeps +0.540 ns through the timer copy's read, not 1.0 ns.
+- Base: after a long stall of ``rtr_tx`` the copy held inside can be resent once more if the
+  deadline set during the stall passes before the peer's ACK returns (doc/design_review.rst, H6).
+  This follows the send table and is not changed.
+- Base: no clean build at a97e8da, no hand-off views and no release run of rtl_mend_1 yet.
+- ECO: no layout on the rtl_mend_1 base. The rows below and in signoff/pending are of ECO layout
+  10 on route_repair_5, with the RTL before the mends; its cell count, diodes included, is 365
+  against 250.
 - ECO: the path from the record's retry count through the retry test and the deadline select
   misses by 0.578 ns. Three layouts are on record: the test on the mux4's first-stage select
   (runs/eco_layout_6.rst, -1.488 ns), on the second-stage select with the new cells placed by their
