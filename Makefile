@@ -47,16 +47,16 @@ $(FLOW_STAMPS)/place.sha: FORCE
 $(FLOW_STAMPS)/cts.sha: FORCE
 	@python3 flow/scripts/content_stamp.py $@ $(CTS_INPUTS)
 
-# SRAM run-time views: Liberty without the 0.04 ns slew cap, LEF with gate areas on inputs
-# The kit's tables reach 0.04 ns of input slew, and no kit cell meets that cap on the address and
-# mask pins. Without it the SDC's 1.0 ns binds them in the flow, because OpenSTA applies the
-# library's default_max_transition of 0.5 ns to outputs only. tests/sram_slew holds them to 0.5 ns
-# at ss on the final layout.
+# SRAM run-time views: Liberty with a 0.5 ns slew cap in place of 0.04 ns, LEF with gate areas on inputs
+# The kit's Liberty caps the address and mask pins at 0.04 ns, which no kit cell meets, and its
+# default_max_transition of 0.5 ns binds the macros' other inputs. OpenSTA applies that default to
+# outputs only, so the copy states 0.5 ns on these pins for the flow's repair to hold them to.
+# tests/sram_slew checks them against 0.5 ns at ss on the final layout.
 # OpenSTA keeps a library once per session, so each corner reads a copy of its own name.
 $(FLOW_VIEWS)/%_slow.lib $(FLOW_VIEWS)/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	for corner in slow fast; do \
-		sed -e '/max_transition *: *0.04 *;/d' -e "s/^library *(\([^)]*\))/library (\1_$$corner)/" $< > $(FLOW_VIEWS)/$*_$$corner.lib; \
+		sed -e 's/\(max_transition *: *\)0\.04 *;/\10.5 ;/' -e "s/^library *(\([^)]*\))/library (\1_$$corner)/" $< > $(FLOW_VIEWS)/$*_$$corner.lib; \
 	done
 $(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)

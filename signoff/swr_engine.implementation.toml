@@ -55,7 +55,7 @@ name = ["u_rtx_bank*u_macro/addr0*", "u_rtx_bank*u_macro/addr1*", "u_rtx_bank*u_
         "u_reorder_bank*u_macro/addr0*", "u_reorder_bank*u_macro/addr1*", "u_reorder_bank*u_macro/wmask0*",
         "u_tx_desc*u_macro/addr0*", "u_tx_desc*u_macro/addr1*", "u_tx_desc*u_macro/wmask0*",
         "u_rx_desc*u_macro/addr0*", "u_rx_desc*u_macro/addr1*", "u_rx_desc*u_macro/wmask0*"]
-reason = "The kit's SRAM Liberty characterizes input slew at 0.00125, 0.005 and 0.04 ns only and caps these pins at 0.04 ns, which no kit cell meets. The flow reads a copy without the cap, and since OpenSTA applies the library's default_max_transition of 0.5 ns to outputs only, the flow holds these pins to the SDC's 1.0 ns. The sram-slew steps of make signoff hold them to 0.5 ns at ss on the final layout, and sign-off holds them to the SDC's 1.0 ns."
+reason = "The kit's SRAM Liberty characterizes input slew at 0.00125, 0.005 and 0.04 ns only and caps these pins at 0.04 ns, which no kit cell meets; its default_max_transition of 0.5 ns binds the same macros' other inputs. The flow reads a copy that caps these pins at 0.5 ns instead, so its repair holds them to 0.5 ns, and the sram-slew steps of make signoff check them against 0.5 ns at ss on the final layout. Sign-off holds them to the SDC's 1.0 ns."
 
 # Port drivers and loads, as the SDC sets them
 [[timing.port]]
