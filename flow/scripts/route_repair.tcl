@@ -180,9 +180,43 @@ proc route_repair_legalize {changed} {
   }
   # A routed layout can already hold tie cells against a neighbour (four in the route_4 layout),
   # and diodes that the antenna rounds placed without padding (two neighbours on the route_repair_5
-  # layout), and those stay LOCKED here. The check therefore reads the changed cells' own padding.
+  # layout), and those stay LOCKED here. The placer's own padding check also fails a changed cell
+  # whose padding site lies on an SRAM macro's edge (a buffer at an address pin, seen on the
+  # rtl_mend_2 build), where no tie cell can stand. So the placement check runs without padding,
+  # and the padding's purpose, a free site between a changed cell and a tie cell, is checked here.
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+  }
   set_placement_padding -global -left 0 -right 0
   check_placement -verbose
+  route_repair_check_tie_gaps $changed
+}
+
+# Fails if a changed cell and a tie cell stand in one row with less than one site between them
+proc route_repair_check_tie_gaps {changed} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      lappend ties [$inst getBBox]
+    }
+  }
+  set close {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach tie $ties {
+      if {[$tie yMin] != [$box yMin]} continue
+      if {[$tie xMin] < [$box xMax] + $site_width && [$tie xMax] > [$box xMin] - $site_width} {
+        lappend close [$inst getName]
+      }
+    }
+  }
+  puts "route repair: [llength $changed] changed cells, [llength $close] within a site of a tie cell"
+  if {[llength $close] > 0} {
+    error "route repair: changed cells within a site of a tie cell: $close"
+  }
 }
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
