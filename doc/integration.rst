@@ -7,8 +7,8 @@ register slave and interrupt are on ``fab_clk``. The behaviour at every port is 
 specification (doc/interface.rst). These notes list what the chip around the block must provide
 and respect, with the figures of the layout that is handed over.
 
-Unless stated otherwise, the figures come from the base revision's rtl_mend_1 layout with sign-off 8
-(runs/rtl_mend_1.rst), which is not signed off. A figure from an earlier layout names it.
+Unless stated otherwise, the figures come from the base revision's rtl_mend_2 layout with sign-off 9
+(runs/rtl_mend_2.rst), which is not signed off. A figure from an earlier layout names it.
 
 Hand-off views
 --------------
@@ -94,29 +94,29 @@ The ECO revision has not yet been laid out on this base.
      - latest register
      - skew
    * - ss_100C_1v60
-     - 3.121 ns
-     - 3.277 ns
-     - 2.946 ns
-     - 3.585 ns
-     - 0.639 ns
+     - 3.037 ns
+     - 3.189 ns
+     - 2.789 ns
+     - 3.486 ns
+     - 0.696 ns
    * - tt_025C_1v80
-     - 1.740 ns
-     - 1.827 ns
-     - 1.654 ns
-     - 1.982 ns
-     - 0.329 ns
+     - 1.697 ns
+     - 1.782 ns
+     - 1.572 ns
+     - 1.932 ns
+     - 0.361 ns
    * - ff_n40C_1v95
-     - 1.150 ns
-     - 1.207 ns
-     - 1.087 ns
-     - 1.307 ns
-     - 0.220 ns
+     - 1.121 ns
+     - 1.177 ns
+     - 1.045 ns
+     - 1.269 ns
+     - 0.224 ns
 
 The port register mean is the figure to balance to. It comes from the sign-off command's clocks
-check, whose port registers all lie within 0.32 ns of it. The other columns come from our own
+check, whose port registers all lie within 0.24 ns of it. The other columns come from our own
 clock check (tests/clock/check_clock_tree.tcl) on the sign-off's SPEF of each corner. At ss the
-latest register is 85 ps over the 3.5 ns cap and the skew 39 ps over 0.6 ns.
-``fab_clk`` reaches its port registers 0.831 ns after its pin at ss, 0.476 ns at tt and 0.324 ns
+skew is 96 ps over 0.6 ns; the latest register meets the 3.5 ns cap by 14 ps.
+``fab_clk`` reaches its port registers 0.859 ns after its pin at ss, 0.490 ns at tt and 0.332 ns
 at ff. The timing models of the hand-off views carry the tree's arrival at each port register as
 clock tree path arcs. The views have not yet been built for this layout.
 
@@ -408,10 +408,10 @@ the final database, with the origin at the die's south-west corner:
 
 The kit has only a typical Liberty view of these macros (TT, 1.8 V, 25 C), and every corner of the
 block's timing reads it with a 10% derate each way. Timing figures that rest on it are estimates.
-The flow reads a copy without the view's 0.04 ns slew limit on address and mask pins, which no cell
-meets, and the block's 1.0 ns design-wide limit binds those pins instead. The kit's tables reach
-0.04 ns of input slew only, so ``make signoff`` also holds the pins to the library's
-default_max_transition of 0.5 ns at ss on the final layout (``tests/sram_slew``). The block's
+The view caps the address and mask pins at 0.04 ns, which no cell meets, and its tables reach 0.04
+ns of input slew only. The flow reads a copy that caps them at the library's default_max_transition
+of 0.5 ns instead, and ``make signoff`` checks them against 0.5 ns at ss on the final layout
+(``tests/sram_slew``). Sign-off itself holds them to the block's design-wide 1.0 ns. The block's
 abstract and timing models cover the macros, but chip-level LVS and any simulation of the netlist
 need the kit's own views of them.
 
@@ -427,9 +427,9 @@ onto their met4 supply bars (vccd1, vssd1). The chip's grid must join every stra
 met5 is obstructed over the whole block apart from the supply pins.
 
 The block routes signals on met1 to met4 and power on met4 and met5. Its own static drop is held to
-3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 8
-found 1.19 mV (0.07%) with each SRAM taken as 5 mW. The drop of the chip grid adds to this, so the
-chip's IR budget must be shared out between the two levels. The block draws 110.5 mW on the
+3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 9
+found 0.962 mV (0.06%) with each SRAM taken as 5 mW. The drop of the chip grid adds to this, so the
+chip's IR budget must be shared out between the two levels. The block draws 110.4 mW on the
 sustained workload at the slow corner, of which 73.6 mW is in the SRAMs.
 
 Base and ECO revisions

@@ -74,3 +74,6 @@ clock_plan_1,route repair,-0.051,-0.257,0.102,0,0,713627,82958,"clock window pla
 signoff_7,sign-off,-0.051,-0.257,0.102,,0,713627,82958,clock_plan_1 layout at 151d58c: antennas and tt clock slew pass; setup open (11 endpoints); own clock check 3.618 ns and 0.858 ns at ss (fails); retry read +0.168 ns; record renewed by an --only --record run
 rtl_mend_1,route repair,0.051,0,0.094,0,0,716849,,"grant, resend and reset mends (9ec0dab) from an empty build folder; tree stage +0.098 (margin 0.4), router database -0.249, repair estimate +0.129; 523 diodes in routing, 0 antenna nets after repair"
 signoff_8,sign-off,0.051,0,0.094,,0,716849,,"rtl_mend_1 layout: setup, clocks, antennas, DRC and LVS pass; electrical fails on one SRAM address pin at 1.027 ns; own clock check 3.585 and 0.639 ns at ss (fails); SRAM slew 21 of 172 pins over 0.5 ns; xprop failed on the layout's RTL (Icarus), passes at a97e8da; record renewed by an --only --record run"
+rtl_mend_2,route repair,0.132,0,0.123,0,0,724133,83716,"SRAM views capped at 0.5 ns (31a8fca) from an empty build folder; tree stage +0.080 (margin 0.4), router database -0.233, repair estimate +0.120; repair stage stopped twice at its padding check and restarted from the router database at 8ccdf7c"
+signoff_9,sign-off,0.132,0,0.123,,0,724133,83716,"rtl_mend_2 layout: setup, electrical, antennas, DRC and LVS pass; SRAM slew 0.381 ns (own check, passes); clocks fail on 6 pins at 166.91 ps at tt on a split leaf; own clock check skew 0.696 ns at ss (fails); record renewed by an --only --record run"
+eco_layout_11,layout ECO (stopped),,,,,137,,,"layout ECO on the rtl_mend_1 base at 31a8fca: 255 cells added before any diode; router stopped at 137 violations after 45 iterations"

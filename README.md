@@ -9,66 +9,68 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run rtl_mend_1](runs/rtl_mend_1.png)
+![routed GDS of swr_engine, run rtl_mend_2](runs/rtl_mend_2.png)
 
-The picture is the routed GDS of runs/rtl_mend_1.rst, drawn by flow/scripts/gds_picture.py:
+The picture is the routed GDS of runs/rtl_mend_2.rst, drawn by flow/scripts/gds_picture.py:
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
 **Status: neither revision is signed off or released.** The base revision of record is the
-rtl_mend_1 layout (runs/rtl_mend_1.rst, sign-off 8), built from an empty build folder by
-`make -k signoff-base` at commit 9ec0dab. That RTL bounds the table's grants, keeps a number from
-being resent while a copy of it is still inside the block, fails a channel at the retry limit
-before the nothing-to-resend test, and makes the AHB slave wait for the engine's state after a
-fabric reset (doc/design_review.rst, Review of the grant, resend and reset mends). Commit a97e8da
-then rewrote one expression that Icarus could not elaborate, with the same logic: the sign-off's
-equivalence and RTL checks pass at that commit against this layout, but the layout is not rebuilt
-byte for byte from it. Sign-off 8 meets setup at ss for the first time (+0.051 ns) and passes
-clocks, antennas, DRC, LVS, power, IR drop, equivalence, gate-level runs, coverage and mutants.
-Open: one SRAM address pin at 1.027 ns of slew at ss against the SDC's 1.0 ns, 21 of 172 SRAM
-address and mask pins over the library's 0.5 ns (own check), and the own clock check at ss (3.585
-ns of insertion and 0.639 ns of skew). The retry count keeps +0.540 ns through the timer copy's
-read, against the 1.0 ns asked for the ECO. No clean build, hand-off views or release run of this
-layout exist yet.
+rtl_mend_2 layout (runs/rtl_mend_2.rst, sign-off 9), built from an empty build folder by
+`make -k signoff-base`: the stages up to routing at commit 31a8fca and the repair stage after
+routing at 8ccdf7c, whose other stages' inputs are the same. Its RTL bounds the table's grants,
+keeps a number from being resent while a copy of it is still inside the block, fails a channel at
+the retry limit before the nothing-to-resend test, and makes the AHB slave wait for the engine's
+state after a fabric reset (doc/design_review.rst, Review of the grant, resend and reset mends).
+The flow's SRAM views cap the address and mask pins at the library's 0.5 ns. Sign-off 9 reads
+SIGNOFF FAIL with 28 checks passed: setup at ss meets by +0.132 ns and hold by +0.123 ns; the SRAM
+pins are none over (0.381 ns worst against the library's 0.5 ns, own check), and electrical
+passes; antennas, DRC, LVS, power (110.4 mW) and IR drop pass. It fails clocks, on 6 register
+clock pins at 166.91 ps of slew at tt against 150 on one leaf that the repair stage split, and the
+record, which an `--only --record` run renewed. The own clock check at ss reads 0.696 ns of skew
+against 0.6 ns. The retry count keeps +0.602 ns through the timer copy's read, against the 1.0 ns
+asked for the ECO. No hand-off views or release run of this layout exist yet.
 
-The ECO revision has no layout on this base or on the mended RTL. eco/backoff.patch applies to the
-current RTL, and the ECO bench passes with the new cases (`make eco-bench`). The last ECO layout,
-ECO layout 10 (runs/eco_layout_10.rst, ECO sign-off 5), was built on the route_repair_5 base with
-the RTL before the mends at commit 650c51b, and eco/layout_eco.tcl has not been run since. It added
-250 cells and 115 antenna diodes, 365 cells against the limit of 250, which the ECO's own cell count
-(tests/eco/cell_count.py, step eco-cells) now counts. Its open items are in signoff/pending.
+The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
+the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
+earlier rtl_mend_1 base, was stopped in its router at 137 violations after 45 iterations, having
+added 255 cells before any antenna diode (runs/eco_layout_11.rst). The ECO revision of record is
+still ECO layout 10 (runs/eco_layout_10.rst, ECO sign-off 5), built on the route_repair_5 base with
+the RTL before the mends at commit 650c51b. It added 250 cells and 115 antenna diodes, 365 cells
+against the limit of 250, which the ECO's own cell count (tests/eco/cell_count.py, step eco-cells)
+now counts. Its open items are in signoff/pending.
 
 ## Targets and results
 
 ### Base revision
 
-Layout of record: runs/rtl_mend_1.rst (6_final.odb SHA-256 6cb13af9). The commit is the one at
+Layout of record: runs/rtl_mend_2.rst (6_final.odb SHA-256 95161b41). The commit is the one at
 which each run named in the last column was made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | +0.051 ns in func; tt, ff and shift meet | signoff_8 | 9ec0dab |
-| hold, every corner and mode | >= 0 | +0.094 ns | signoff_8 | 9ec0dab |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.585 ns (own check, extracted); 1.982 ns at tt, 1.307 ns at ff | signoff_8 | 9ec0dab |
-| engine clock skew, ss | <= 0.6 ns | 0.639 ns (own check); 0.329 ns at tt, 0.220 ns at ff; sign-off's port skew passes | signoff_8 | 9ec0dab |
-| clock slew at register clock pins, tt | <= 150 ps | 139.9 ps worst, none over | signoff_8 | 9ec0dab |
-| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.540 ns (ss, sign-off 8's extraction); +2.623 ns from the retry flops | rtl_mend_1 | 9ec0dab |
-| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,444 and 82,813 placed | signoff_8 | 9ec0dab |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | +0.132 ns in func; tt, ff and shift meet | signoff_9 | 8ccdf7c |
+| hold, every corner and mode | >= 0 | +0.123 ns | signoff_9 | 8ccdf7c |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.486 ns (own check, extracted); 1.932 ns at tt, 1.269 ns at ff | signoff_9 | 8ccdf7c |
+| engine clock skew, ss | <= 0.6 ns | 0.696 ns (own check): a miss; 0.361 ns at tt, 0.224 ns at ff; sign-off's port skew passes | signoff_9 | 8ccdf7c |
+| clock slew at register clock pins, tt | <= 150 ps | 166.91 ps on 6 of 8,130 pins, all on one leaf that the repair stage split: a miss | signoff_9 | 8ccdf7c |
+| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.602 ns (ss, sign-off 9's extraction); +3.075 ns from the retry flops | rtl_mend_2 | 8ccdf7c |
+| planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,493 and 83,716 placed | signoff_9 | 8ccdf7c |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_7 | 151d58c |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_1, signoff_8 | 9ec0dab |
-| antennas | none | none (523 diodes from the router's repair, none needed on a run) | rtl_mend_1, signoff_8 | 9ec0dab |
-| slew and capacitance limits | none over | 1 SRAM address pin at 1.027 ns against 1.0 at ss; capacitance none over | signoff_8 | 9ec0dab |
-| SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 1.027 ns worst, 21 of 172 pins over (own check, func; shift not run) | rtl_mend_1 | 9ec0dab |
-| power on the workload, static IR drop at ss | <= 3% per rail | 110.5 mW, 0.07% drop | signoff_8 | 9ec0dab |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_2, signoff_9 | 8ccdf7c |
+| antennas | none | none (104 nets after the repair stage's route, cleared by its antenna rounds and one diode on a run) | rtl_mend_2, signoff_9 | 8ccdf7c |
+| slew and capacitance limits | none over | none over | signoff_9 | 8ccdf7c |
+| SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 0.381 ns worst, none of 172 pins over, func and shift (own check) | signoff_9 | 8ccdf7c |
+| power on the workload, static IR drop at ss | <= 3% per rail | 110.4 mW, 0.06% drop | signoff_9 | 8ccdf7c |
 | table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_7, +test=workload | 151d58c |
 | sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_7, +test=workload | 151d58c |
-| bench, coverage, mutants | pass | 16/16 items, lines 97.7%, branches 93.2%, mutants 93.3% and 90.0% | signoff_8 | 54541b7 |
-| gate-level runs, equivalence, RTL match | pass | pass; equivalence and RTL match also at a97e8da | signoff_8 | 9ec0dab, a97e8da |
-| crossings, structure, placement, macros, grid | pass | pass | signoff_8 | 9ec0dab |
-| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_8 | 9ec0dab |
-| cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b with the later fixes applied | signoff_8 | 9ec0dab |
+| bench, coverage, mutants | pass | 16/16 items, lines 97.7%, branches 93.2%, mutants 93.3% and C93.3% | signoff_9 | 8ccdf7c |
+| gate-level runs, equivalence, RTL match | pass | pass | signoff_9 | 8ccdf7c |
+| crossings, structure, placement, macros, grid | pass | pass | signoff_9 | 8ccdf7c |
+| scan flush, all chains | pass | pass on the routed database, nine chains | signoff_9 | 8ccdf7c |
+| cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b with the later fixes applied | signoff_9 | 8ccdf7c |
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
 | hand-off views | build from the Makefile | not built for this layout; those of runs/views_3.rst are of the route_repair_5 base | views_3 | 2e42a57 |
 
@@ -133,6 +135,7 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make layout-eco`, `make layout-eco-grt` | the layout ECO on the base's final database, to GDS or to global routing |
 | `make layout-eco-followup` | a trial repair stage on the routed ECO database (eco/followup.tcl): listed cells sized, antenna nets routed anew with jumpers and diodes; its router stalled on ECO layout 8, so it is not part of `make layout-eco` |
 | `eco/scripts/probe/select_equiv.sh`, `sta eco/scripts/probe/select_cells.tcl` | the deadline select proved equal to that of ECO layout 7 (and a wrong one told apart); cell delays of the retry test's forms at ss |
+| `openroad -exit tests/route_repair/tie_gap_case.tcl` with `ODB` set | the repair stage's tie-gap check on a routed database: passes on a buffer where the flow put it, fails on one moved against a tie cell |
 | `make trace` | the workload's port trace against the reference table RTL |
 | `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, from the records' retry flops and through the timer copy's read of the retry count, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
 | `flow/scripts/tree_trial/run.sh PLACED_ODB PREFIX` | a trial of the engine clock tree on a placed database: insertion, skew and clock pin slew at ss with placement estimates |
@@ -161,20 +164,24 @@ alongside other runs (runs/clean_build_1.rst), and about 40 minutes of sign-off 
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Base: the SRAM address and mask pins reach 1.027 ns of slew at ss, over the SDC's 1.0 ns on one
-  pin and over the library's 0.5 ns on 21 of 172 (runs/rtl_mend_1.rst). The flow's run-time views
-  delete the Liberty's 0.04 ns cap, and OpenSTA applies default_max_transition to outputs only, so
-  the flow repairs these pins to 1.0 ns. Views that keep a 0.5 ns cap go into the next layout.
-- Base: the own clock check at ss reads 3.585 ns of insertion and 0.639 ns of skew (3.618 and
-  0.858 ns on clock_plan_1); tt and ff pass.
-- Base: the retry count keeps +0.540 ns through the timer copy's read, not 1.0 ns.
+- Base: clock-pin slew at tt reads 166.91 ps on 6 of 8,130 register clock pins, all on one leaf,
+  eng_clk_trunk_1_1_first1_0_0_out, that the repair stage after routing split; half of its sinks
+  still miss (runs/rtl_mend_2.rst). rtl_mend_1 passed at 139.9 ps.
+- Base: the own clock check at ss reads 0.696 ns of skew (3.486 ns of insertion meets); tt and ff
+  pass.
+- Base: the retry count keeps +0.602 ns through the timer copy's read, not 1.0 ns.
 - Base: after a long stall of ``rtr_tx`` the copy held inside can be resent once more if the
   deadline set during the stall passes before the peer's ACK returns (doc/design_review.rst, H6).
   This follows the send table and is not changed.
-- Base: no clean build at a97e8da, no hand-off views and no release run of rtl_mend_1 yet.
-- ECO: no layout on the rtl_mend_1 base. The rows below and in signoff/pending are of ECO layout
-  10 on route_repair_5, with the RTL before the mends; its cell count, diodes included, is 365
-  against 250.
+- Base: no hand-off views and no release run of rtl_mend_2 yet.
+- Base: the repair stage's placement check failed a new buffer's padding with no padding set on it
+  that the stage could find; the stage now repeats a failed check with no cell padded and checks
+  the tie-cell gaps itself (runs/rtl_mend_2.rst). The cause was not found.
+- ECO: no finished layout on the mended RTL. ECO layout 11, on rtl_mend_1, was stopped in its
+  router at 137 violations after 45 iterations, with 255 cells added before any diode
+  (runs/eco_layout_11.rst). The rows below and in signoff/pending are of ECO layout 10 on
+  route_repair_5, with the RTL before the mends; its cell count, diodes included, is 365 against
+  250.
 - ECO: the path from the record's retry count through the retry test and the deadline select
   misses by 0.578 ns. Three layouts are on record: the test on the mux4's first-stage select
   (runs/eco_layout_6.rst, -1.488 ns), on the second-stage select with the new cells placed by their
