@@ -418,9 +418,10 @@ reused while delivery still has to read it, because delivery can fall behind whe
 The parser reads e at the header and gives a data segment a reorder slot as follows. A segment with
 s = e gets one while any slot is free, and an out-of-order segment only while more than one is free,
 so the last free slot is kept for a next-expected segment. Data of an UNSYNCED channel gets no slot.
-A data segment without a slot is dropped and counted in RX_DROPPED. It makes a BUSY ACK pending when
-its number is inside the window as read at its header, as in the table above, and gets no ACK
-otherwise. ``rtr_rx_ready`` is never held low for want of a slot. It falls only while a CRC word
+A data segment without a slot is dropped, and the table above gives its ACK and count at its receive
+event, with e as it is then: a duplicate makes a plain ACK pending and is not counted, and any other is
+counted in RX_DROPPED and makes a BUSY ACK pending only when the channel is SYNCED and its number is
+inside the window. ``rtr_rx_ready`` is never held low for want of a slot. It falls only while a CRC word
 waits for room in the receive event queue, and the port then shows it low from the second word of
 the following segment. ACK, SYNC, SYNC_ACK and SYNC_REQ segments take no slot. A data segment that
 was given a slot and is then dropped (CRC error, window drop at the event, duplicate, malformed
