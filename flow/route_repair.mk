@@ -45,6 +45,9 @@ export ROUTE_REPAIR_ROUTE_ROUNDS ?= 5
 export ROUTE_REPAIR_CLOCK_SLEW ?= 0.225
 export ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT ?= near
 export ROUTE_REPAIR_CLOCK_SPLIT_FRACTION ?= 0.5
+# The stage fails if an antenna diode on a clock net stands farther than this (um) from every other
+# pin of its net after the leaf splits, and lists such diodes before it writes its database.
+export ROUTE_REPAIR_CLOCK_DIODE_REACH ?= 100
 # Full-size drivers on split leaves: the halved ones were the clkbuf_4 leaves over the clock-pin slew
 # limit at tt in sign-off 6.
 export ROUTE_REPAIR_CLOCK_SPLIT_HALF ?= 0

@@ -51,6 +51,60 @@ proc route_repair_below {net depth mode} {
   }
   return $found
 }
+proc route_repair_is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+proc route_repair_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Antenna diodes on clock nets that stand farther than `reach` (um, Manhattan, between cell
+# centres) from every other pin of their net. Each is listed, and with `fatal` set the proc fails
+# if there is any. After the routing stage no clock diode of rtl_mend_2 stood over 40 um from its
+# net's pins. A diode that the stage's antenna rounds place under a long run can stand farther
+# from every pin and still sit on its net's wire, so after those rounds the list is a report.
+proc route_repair_check_clock_diodes {reach fatal} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set diodes {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[route_repair_is_diode [$iterm getInst]]} {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend others [route_repair_center [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach diode $diodes {
+      incr count
+      lassign [route_repair_center $diode] x y
+      set nearest ""
+      foreach other $others {
+        set distance [expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq "" || $nearest > $reach * $dbu} {
+        set shown [expr {$nearest eq "" ? "no other pin" : "[format %.1f [expr {double($nearest) / $dbu}]] um"}]
+        puts "route repair: antenna diode [$diode getName] on clock net [$net getName]: $shown from its other pins"
+        lappend far [$diode getName]
+      }
+    }
+  }
+  puts "route repair: $count antenna diodes on clock nets, [llength $far] over $reach um from their nets' other pins"
+  if {$fatal && [llength $far] > 0} {
+    error "route repair: clock diodes over $reach um from their nets' other pins: $far"
+  }
+}
 proc route_repair_sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -95,9 +149,12 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
     set net [$block findNet $name]
     set driver ""
     set sinks {}
+    set diodes {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[route_repair_is_diode [$iterm getInst]]} {
+        lappend diodes $iterm
       } elseif {[$iterm isInputSignal]} {
         lappend sinks $iterm
       }
@@ -176,6 +233,26 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
       $iterm disconnect
       $iterm connect $new_net
     }
+    # Each antenna diode of the leaf goes with its nearest sink, so that it stays beside the wire
+    # of the net it is on. Counted among the sinks, a diode went with whichever half the median
+    # gave it: on rtl_mend_2 ANTENNA_6958 stayed on the driver's half 509 um from its other pins,
+    # and the stub to it took six register clock pins to 166.91 ps at tt (runs/clock_diodes_1.rst).
+    set moved_diodes 0
+    foreach diode $diodes {
+      lassign [route_repair_center [$diode getInst]] x y
+      set nearest ""
+      foreach point $points {
+        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list [lindex $point 0] $distance]
+        }
+      }
+      if {[[lindex $nearest 0] getNet] eq $new_net} {
+        $diode disconnect
+        $diode connect $new_net
+        incr moved_diodes
+      }
+    }
     if {$placement eq "halves"} {
       foreach cell [list $inst $copy] middle $middles {
         lassign $middle x y
@@ -191,7 +268,8 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
     }
     incr count
     puts "route repair: clock leaf $name at [format %.3f $slew] ns split, [llength $near] and\
-      [llength $far] sinks, [[$copy getMaster] getName] [$copy getName] added"
+      [llength $far] sinks, [[$copy getMaster] getName] [$copy getName] added, $moved_diodes of\
+      [llength $diodes] antenna diodes moved with their nearest sinks"
     # The cells that moved or were added, for legalization
     if {$placement eq "halves" || ($half_size && !$macro_sink)} {
       lappend split [$inst getName]

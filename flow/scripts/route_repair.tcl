@@ -248,6 +248,7 @@ if {!$resume} {
       set clock_split [route_repair_split_clock_leaves $::env(ROUTE_REPAIR_CLOCK_SLEW) \
         $::env(ROUTE_REPAIR_CLOCK_SPLIT_PLACEMENT) $::env(ROUTE_REPAIR_CLOCK_SPLIT_FRACTION) $::env(ROUTE_REPAIR_CLOCK_SPLIT_HALF)]
     }
+    route_repair_check_clock_diodes $::env(ROUTE_REPAIR_CLOCK_DIODE_REACH) 1
   }
 
   set early_leaves {}
@@ -573,6 +574,7 @@ if {$::env(ROUTE_REPAIR_GATE_BUFFERS) && \
 if {![design_is_routed]} {
   error "route repair: the design has unrouted nets"
 }
+route_repair_check_clock_diodes $::env(ROUTE_REPAIR_CLOCK_DIODE_REACH) 0
 report_design_area
 source $scripts/supply_connect.tcl
 write_db $output
