@@ -62,5 +62,20 @@ stays beside the wire of the net it is on. The repair stage then checks every cl
 if a diode stands over 100 um from every other pin of its net
 (``route_repair_check_clock_diodes``, ``ROUTE_REPAIR_CLOCK_DIODE_REACH``), and lists such diodes again
 before it writes its database. tests/route_repair/clock_diode_case.tcl shows the check passing on
-the router's database and failing on it with one clock diode moved 300 um. The layout built with
-the mend is in runs/rtl_mend_3.rst.
+a routed database and failing on it with one clock diode moved 300 um.
+
+First build with the mend (rtl_mend_3, stopped)
+-----------------------------------------------
+
+A build from an empty build folder at 775507c on a new machine ran synthesis to detailed routing
+(14:23 to 18:01; detailed routing took 2 h 14 min here, against 70 min for rtl_mend_2). Its tree
+stage read +0.080 ns at ss, as rtl_mend_2's did. The repair stage started at 18:02 and stopped
+after three minutes at its new check: ANTENNA_6950 to ANTENNA_6958 stood 512 to 520 um from every
+other pin of ``eng_clk_trunk_1_1_first1_0_0_out`` after the split. That version measured distances
+between cell middles, and the SRAM clock pin beside which these diodes stand lies hundreds of um
+from the macro's middle, so the nearest sink it found was a register. The check stopped the stage
+before any routing, as it should on such an input. Distances now run between the middles of the
+pins' shapes, in the split and in the check; the case above passes with them on this build's
+router database (5_2_route_drt.odb: 222 clock diodes, none over 100 um; one moved 300 um is caught).
+The repair stage was started again at 20:10 with that change; this record was written before it
+reached its routing, so no layout with the mend exists yet.

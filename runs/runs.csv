@@ -77,3 +77,5 @@ signoff_8,sign-off,0.051,0,0.094,,0,716849,,"rtl_mend_1 layout: setup, clocks, a
 rtl_mend_2,route repair,0.132,0,0.123,0,0,724133,83716,"SRAM views capped at 0.5 ns (31a8fca) from an empty build folder; tree stage +0.080 (margin 0.4), router database -0.233, repair estimate +0.120; repair stage stopped twice at its padding check and restarted from the router database at 8ccdf7c"
 signoff_9,sign-off,0.132,0,0.123,,0,724133,83716,"rtl_mend_2 layout: setup, electrical, antennas, DRC and LVS pass; SRAM slew 0.381 ns (own check, passes); clocks fail on 6 pins at 166.91 ps at tt on a split leaf; own clock check skew 0.696 ns at ss (fails); record renewed by an --only --record run"
 eco_layout_11,layout ECO (stopped),,,,,137,,,"layout ECO on the rtl_mend_1 base at 31a8fca: 255 cells added before any diode; router stopped at 137 violations after 45 iterations"
+clock_diodes_1,clock diode stage (stopped),,,,,15,,,"stage after the repair that removed clock diodes over 100 um from their nets' pins and routed the nets anew, on rtl_mend_2: 15 router shorts left after 3 rounds; dropped for a mend of the leaf split (runs/clock_diodes_1.rst)"
+rtl_mend_3,route repair (stopped),,,,,,,,"empty build folder at 775507c on a new machine: tree stage +0.080, detailed routing 0 violations in 2 h 14 min; repair stage stopped at its clock diode check (9 diodes 512 to 520 um from their net's pins, distances from the SRAM's middle); restarted with pin middles"

@@ -58,8 +58,13 @@ proc route_repair_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# Antenna diodes on clock nets that stand farther than `reach` (um, Manhattan, between cell
-# centres) from every other pin of their net. Each is listed, and with `fatal` set the proc fails
+# The middle of a pin's shapes: an SRAM's clock pin lies hundreds of um from the macro's middle
+proc route_repair_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Antenna diodes on clock nets that stand farther than `reach` (um, Manhattan, between the middles
+# of the pins' shapes) from every other pin of their net. Each is listed, and with `fatal` set the proc fails
 # if there is any. After the routing stage no clock diode of rtl_mend_2 stood over 40 um from its
 # net's pins. A diode that the stage's antenna rounds place under a long run can stand farther
 # from every pin and still sit on its net's wire, so after those rounds the list is a report.
@@ -74,9 +79,9 @@ proc route_repair_check_clock_diodes {reach fatal} {
     set others {}
     foreach iterm [$net getITerms] {
       if {[route_repair_is_diode [$iterm getInst]]} {
-        lappend diodes [$iterm getInst]
+        lappend diodes $iterm
       } else {
-        lappend others [route_repair_center [$iterm getInst]]
+        lappend others [route_repair_pin_center $iterm]
       }
     }
     foreach bterm [$net getBTerms] {
@@ -85,7 +90,7 @@ proc route_repair_check_clock_diodes {reach fatal} {
     }
     foreach diode $diodes {
       incr count
-      lassign [route_repair_center $diode] x y
+      lassign [route_repair_pin_center $diode] x y
       set nearest ""
       foreach other $others {
         set distance [expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}]
@@ -95,8 +100,8 @@ proc route_repair_check_clock_diodes {reach fatal} {
       }
       if {$nearest eq "" || $nearest > $reach * $dbu} {
         set shown [expr {$nearest eq "" ? "no other pin" : "[format %.1f [expr {double($nearest) / $dbu}]] um"}]
-        puts "route repair: antenna diode [$diode getName] on clock net [$net getName]: $shown from its other pins"
-        lappend far [$diode getName]
+        puts "route repair: antenna diode [[$diode getInst] getName] on clock net [$net getName]: $shown from its other pins"
+        lappend far [[$diode getInst] getName]
       }
     }
   }
@@ -237,12 +242,16 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
     # of the net it is on. Counted among the sinks, a diode went with whichever half the median
     # gave it: on rtl_mend_2 ANTENNA_6958 stayed on the driver's half 509 um from its other pins,
     # and the stub to it took six register clock pins to 166.91 ps at tt (runs/clock_diodes_1.rst).
+    # Distances run between the middles of the pins' shapes, since an SRAM clock pin lies far from
+    # the macro's middle: with cell middles, the start at 775507c gave ANTENNA_6950 to 6958 of that
+    # leaf, which stand at the clock pin of u_rtx_bank[1], to a register half 512 um away.
     set moved_diodes 0
     foreach diode $diodes {
-      lassign [route_repair_center [$diode getInst]] x y
+      lassign [route_repair_pin_center $diode] x y
       set nearest ""
       foreach point $points {
-        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        lassign [route_repair_pin_center [lindex $point 0]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 1]} {
           set nearest [list [lindex $point 0] $distance]
         }

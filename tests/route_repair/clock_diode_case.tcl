@@ -23,6 +23,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[route_repair_is_diode [$iterm getInst]]} {
       set diode [$iterm getInst]
+      set diode_pin $iterm
       break
     }
   }
@@ -33,7 +34,7 @@ if {$diode eq ""} {
   incr failures
 } else {
   set die [$block getDieArea]
-  lassign [route_repair_center $diode] x y
+  lassign [route_repair_pin_center $diode_pin] x y
   set step [expr {300 * $dbu}]
   set dx [expr {$x < ([$die xMin] + [$die xMax]) / 2 ? $step : -$step}]
   set dy [expr {$y < ([$die yMin] + [$die yMax]) / 2 ? $step : -$step}]

@@ -29,7 +29,11 @@ passes; antennas, DRC, LVS, power (110.4 mW) and IR drop pass. It fails clocks, 
 clock pins at 166.91 ps of slew at tt against 150 on one leaf that the repair stage split, and the
 record, which an `--only --record` run renewed. The own clock check at ss reads 0.696 ns of skew
 against 0.6 ns. The retry count keeps +0.602 ns through the timer copy's read, against the 1.0 ns
-asked for the ECO. No hand-off views or release run of this layout exist yet.
+asked for the ECO. No hand-off views or release run of this layout exist yet. The cause of the
+clock miss is the repair stage's leaf split, which counted antenna diodes as sinks; the split now
+gives each diode to its nearest sink's net and the stage fails on a clock diode over 100 um from
+its net's pins (runs/clock_diodes_1.rst). A build with that mend (rtl_mend_3) has reached the
+router's database and not yet a layout.
 
 The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
 the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
@@ -135,6 +139,7 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make layout-eco`, `make layout-eco-grt` | the layout ECO on the base's final database, to GDS or to global routing |
 | `make layout-eco-followup` | a trial repair stage on the routed ECO database (eco/followup.tcl): listed cells sized, antenna nets routed anew with jumpers and diodes; its router stalled on ECO layout 8, so it is not part of `make layout-eco` |
 | `eco/scripts/probe/select_equiv.sh`, `sta eco/scripts/probe/select_cells.tcl` | the deadline select proved equal to that of ECO layout 7 (and a wrong one told apart); cell delays of the retry test's forms at ss |
+| `openroad -exit tests/route_repair/clock_diode_case.tcl` with `ODB` set | the repair stage's clock diode check on a routed database: passes on the layout as it stands, fails with one clock diode moved 300 um |
 | `openroad -exit tests/route_repair/tie_gap_case.tcl` with `ODB` set | the repair stage's tie-gap check on a routed database: passes on a buffer where the flow put it, fails on one moved against a tie cell |
 | `make trace` | the workload's port trace against the reference table RTL |
 | `flow/scripts/retry_timing.tcl` | the retry count's slack to the deadline on a routed database, from the records' retry flops and through the timer copy's read of the retry count, with `ODB`, `SPEF` and `FLOW_VIEWS` set (openroad) |
@@ -166,7 +171,11 @@ The open items are in signoff/pending, with the run that measured each:
 
 - Base: clock-pin slew at tt reads 166.91 ps on 6 of 8,130 register clock pins, all on one leaf,
   eng_clk_trunk_1_1_first1_0_0_out, that the repair stage after routing split; half of its sinks
-  still miss (runs/rtl_mend_2.rst). rtl_mend_1 passed at 139.9 ps.
+  still miss (runs/rtl_mend_2.rst). rtl_mend_1 passed at 139.9 ps. The cause, a diode left 509 um
+  from its net's other pins by the split, is mended in the repair stage; a stage that removed such
+  diodes after the repair left 15 router shorts and was dropped (runs/clock_diodes_1.rst). The
+  repair stage of the rtl_mend_3 build with the mend has not finished, so no layout shows the
+  mend's effect yet.
 - Base: the own clock check at ss reads 0.696 ns of skew (3.486 ns of insertion meets); tt and ff
   pass.
 - Base: the retry count keeps +0.602 ns through the timer copy's read, not 1.0 ns.
