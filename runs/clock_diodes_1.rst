@@ -77,5 +77,8 @@ from the macro's middle, so the nearest sink it found was a register. The check 
 before any routing, as it should on such an input. Distances now run between the middles of the
 pins' shapes, in the split and in the check; the case above passes with them on this build's
 router database (5_2_route_drt.odb: 222 clock diodes, none over 100 um; one moved 300 um is caught).
-The repair stage was started again at 20:10 with that change; this record was written before it
-reached its routing, so no layout with the mend exists yet.
+The repair stage was started again at 20:10 with that change (31ec159). Its split took the leaf
+at 0.424 ns of slew at ss into halves of 4 and 4 register and SRAM sinks, kept its 10 diodes on
+the driver's net beside the pins they stand at, and its check read 222 clock diodes, none over
+100 um from their nets' other pins. The run was stopped by hand at 20:16, before routing, at the
+end of the session, so no layout with the mend exists yet.
