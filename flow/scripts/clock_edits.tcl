@@ -110,6 +110,12 @@ proc route_repair_check_clock_diodes {reach fatal} {
     error "route repair: clock diodes over $reach um from their nets' other pins: $far"
   }
 }
+# Half-perimeter of the box around points {item x y ...}, in database units
+proc route_repair_half_perimeter {points} {
+  set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
 proc route_repair_sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -128,8 +134,8 @@ proc route_repair_sink_count {net} {
 # 0.2417 ns at ss, and every pin above 0.225 ns at ss at 0.134 ns or more at tt
 # (runs/route_repair_3.rst). Each leaf whose slowest sink passes the threshold at the slow corner
 # gets a copy of its driver, on the same input net, and the half of its sinks on the far side of
-# the median along the wider side of their spread. Both copies stay on the same tree level, so no
-# stage is added.
+# the median along the wider side of their spread (a leaf with an SRAM clock pin is cut as the proc
+# says). Both copies stay on the same tree level, so no stage is added.
 # Placement "halves" puts each driver at the middle of its half. On the route_repair_4 layout that
 # left the clock gate above 19 of the 27 leaves driving two clkbuf_16 inputs up to 300 um apart, and
 # the latest sink of the block came 0.36 ns later (runs/signoff_5.rst). Placement "near" leaves the
@@ -168,19 +174,49 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
       puts "route repair: clock leaf $name at [format %.3f $slew] ns left as it is"
       continue
     }
-    # The sinks in order along the wider side of their spread
-    set points {}
+    set macro_sink 0
     foreach iterm $sinks {
-      set box [[$iterm getInst] getBBox]
-      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set macro_sink 1
+      }
     }
-    set xs [lsort -integer [lmap p $points {lindex $p 1}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set near [lrange $points 0 [expr {$half - 1}]]
-    set far [lrange $points $half end]
+    if {!$macro_sink} {
+      # The sinks in order along the wider side of their spread, cut at the median
+      set points {}
+      foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+      set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {[llength $points] / 2}]
+      set near [lrange $points 0 [expr {$half - 1}]]
+      set far [lrange $points $half end]
+    } else {
+      # A leaf with an SRAM clock pin is cut where the larger half spans least: the sinks in order
+      # of their pins' middles along x and along y, and of all cuts of either order the one whose
+      # larger half has the smallest half-perimeter. An SRAM clock pin lies hundreds of um from the
+      # macro's middle and often from the leaf's registers. On rtl_mend_3 the median cut of
+      # eng_clk_trunk_1_1_first1_0_0_out, by cell middles, left three registers of u_seg/u_input
+      # with the clock pin of u_rtx_bank[1] 450 um away on one net, and they read 167.8 ps at tt
+      # (runs/rtl_mend_3.rst); this cut gives that pin a half of its own.
+      set points [lmap iterm $sinks {list $iterm {*}[route_repair_pin_center $iterm]}]
+      set best ""
+      foreach axis {1 2} {
+        set order [lsort -integer -index $axis $points]
+        for {set cut 1} {$cut < [llength $order]} {incr cut} {
+          set a [lrange $order 0 [expr {$cut - 1}]]
+          set b [lrange $order $cut end]
+          set span [expr {max([route_repair_half_perimeter $a], [route_repair_half_perimeter $b])}]
+          if {$best eq "" || $span < [lindex $best 0]} {
+            set best [list $span $a $b]
+          }
+        }
+      }
+      lassign $best - near far
+    }
     # The half farther from the driver takes the copy
     set inst [$driver getInst]
     set box [$inst getBBox]
@@ -205,12 +241,6 @@ proc route_repair_split_clock_leaves {threshold placement fraction half_size} {
     # a clkbuf_8). A full-size copy made that stage slower: the latest register came 0.08 ns later
     # in the trial of a leaf of 28 counter registers (flow/scripts/trials/clock_edit_trial.tcl).
     set master [$inst getMaster]
-    set macro_sink 0
-    foreach point $points {
-      if {[[[[lindex $point 0] getInst] getMaster] getType] eq "BLOCK"} {
-        set macro_sink 1
-      }
-    }
     # A leaf with an SRAM clock pin keeps full-size drivers: with two clkbuf_8 the SRAM pins' slew
     # stayed at 0.345 ns at ss in the trial, where two clkbuf_16 gave 0.224.
     if {$half_size && !$macro_sink} {
