@@ -79,3 +79,5 @@ signoff_9,sign-off,0.132,0,0.123,,0,724133,83716,"rtl_mend_2 layout: setup, elec
 eco_layout_11,layout ECO (stopped),,,,,137,,,"layout ECO on the rtl_mend_1 base at 31a8fca: 255 cells added before any diode; router stopped at 137 violations after 45 iterations"
 clock_diodes_1,clock diode stage (stopped),,,,,15,,,"stage after the repair that removed clock diodes over 100 um from their nets' pins and routed the nets anew, on rtl_mend_2: 15 router shorts left after 3 rounds; dropped for a mend of the leaf split (runs/clock_diodes_1.rst)"
 rtl_mend_3,route repair (stopped),,,,,,,,"empty build folder at 775507c on a new machine: tree stage +0.080, detailed routing 0 violations in 2 h 14 min; repair stage stopped at its clock diode check (9 diodes 512 to 520 um from their net's pins, distances from the SRAM's middle); restarted with pin middles"
+rtl_mend_3,route repair,0.005,0,0.125,0,0,724163,83728,"third start of the repair stage from the router database (byte-equal to rtl_mend_2's) with the diode-aware leaf split (31ec159): 39 leaves split, 222 clock diodes none over 100 um; 59 cells added, 42 resized; all signal nets routed anew to 0 violations; 11 antenna nets cleared; figures from sign-off 10"
+signoff_10,sign-off,0.005,0,0.125,,0,724163,83728,"rtl_mend_3 layout: SIGNOFF OPEN, 29 passed, clocks open on 3 pins at 163.85 ps at tt (u_seg/u_input registers with the far SRAM clock pin on one split net); own clock check skew 0.680 ns at ss (fails); SRAM slew 0.392 ns; retry read +0.559 ns"
