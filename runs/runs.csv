@@ -81,3 +81,5 @@ clock_diodes_1,clock diode stage (stopped),,,,,15,,,"stage after the repair that
 rtl_mend_3,route repair (stopped),,,,,,,,"empty build folder at 775507c on a new machine: tree stage +0.080, detailed routing 0 violations in 2 h 14 min; repair stage stopped at its clock diode check (9 diodes 512 to 520 um from their net's pins, distances from the SRAM's middle); restarted with pin middles"
 rtl_mend_3,route repair,0.005,0,0.125,0,0,724163,83728,"third start of the repair stage from the router database (byte-equal to rtl_mend_2's) with the diode-aware leaf split (31ec159): 39 leaves split, 222 clock diodes none over 100 um; 59 cells added, 42 resized; all signal nets routed anew to 0 violations; 11 antenna nets cleared; figures from sign-off 10"
 signoff_10,sign-off,0.005,0,0.125,,0,724163,83728,"rtl_mend_3 layout: SIGNOFF OPEN, 29 passed, clocks open on 3 pins at 163.85 ps at tt (u_seg/u_input registers with the far SRAM clock pin on one split net); own clock check skew 0.680 ns at ss (fails); SRAM slew 0.392 ns; retry read +0.559 ns"
+rtl_mend_4,route repair,0.160,0,0.129,0,0,724161,83727,"repair stage from the rtl_mend_3 router database at eaec238 with the SRAM-aware leaf cut: 39 leaves split (SRAM pins alone on one half); detailed route 4,050 s to 0 violations; 113 antenna nets cleared; figures from sign-off 11"
+signoff_11,sign-off,0.160,0,0.129,,0,724161,83727,"rtl_mend_4 layout: 29 passed; clock-pin slew at tt 138.25 ps, none over; SIGNOFF FAIL only on the stale pending row swr_engine:clocks, removed after the run; own clock check skew 0.685 ns at ss (fails); SRAM slew 0.375 ns"

@@ -9,30 +9,31 @@ channel's send and receive windows and takes one event per cycle. Software opens
 reads status through an AHB-Lite slave on the fabric clock. The block is one flat sky130hd level
 with eight kit SRAM macros, at 82 MHz.
 
-![routed GDS of swr_engine, run rtl_mend_3](runs/rtl_mend_3.png)
+![routed GDS of swr_engine, run rtl_mend_4](runs/rtl_mend_4.png)
 
-The picture is the routed GDS of runs/rtl_mend_3.rst, drawn by flow/scripts/gds_picture.py:
+The picture is the routed GDS of runs/rtl_mend_4.rst, drawn by flow/scripts/gds_picture.py:
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
 **Status: neither revision is signed off or released.** The base revision of record is the
-rtl_mend_3 layout (runs/rtl_mend_3.rst, sign-off 10), the layout of a build from an empty build
-folder at 31ec159 (`make -k signoff-base`; its stages up to routing ran at 775507c, whose inputs
+rtl_mend_4 layout (runs/rtl_mend_4.rst, sign-off 11), the layout of a build from an empty build
+folder at eaec238 (`make -k signoff-base`; the stages up to routing ran at 775507c, whose inputs
 to them are the same, and the repair stage after routing from the kept router database). Its RTL
 bounds the table's grants, keeps a number from being resent while a copy of it is still inside the
 block, fails a channel at the retry limit before the nothing-to-resend test, and makes the AHB
 slave wait for the engine's state after a fabric reset (doc/design_review.rst, Review of the grant,
 resend and reset mends). The flow's SRAM views cap the address and mask pins at the library's
-0.5 ns. Sign-off 10 reads SIGNOFF OPEN with 29 checks passed: setup at ss meets by +0.005 ns and
-hold by +0.125 ns; the SRAM pins reach 0.392 ns at most against the library's 0.5 ns (own check),
-and electrical, antennas, DRC, LVS, power (110.4 mW), IR drop and the record pass. Clocks stay
-open, listed in signoff/pending: 3 register clock pins read 163.85 ps of slew at tt against 150 on
-one leaf that the repair stage split, where the cut left them on one net with an SRAM clock pin
-about 450 um away. The own clock check at ss reads 0.680 ns of skew against 0.6 ns. The retry
-count keeps +0.559 ns through the timer copy's read, against the 1.0 ns asked for the ECO. No
-hand-off views or release run of this layout exist yet. Since eaec238 the repair stage cuts a leaf
-with an SRAM clock pin where its larger half spans least, by the pins' middles, which gives that
-SRAM pin a net of its own; the layout with it (rtl_mend_4) is being built and is not signed off.
+0.5 ns, and the repair stage cuts a clock leaf with an SRAM clock pin where its larger half spans
+least. Sign-off 11 passed 29 checks: setup at ss meets by +0.160 ns and hold by +0.129 ns, clock-pin
+slew at tt reads 138.25 ps with none over 150, and electrical, antennas, DRC, LVS, power
+(110.4 mW), IR drop and the record pass; the SRAM pins reach 0.375 ns against the library's 0.5 ns
+(own check). Its verdict was SIGNOFF FAIL, on one item only: the pending row for clocks, under
+which nothing failed any more. The row was removed after the run, and no run of the sign-off
+command with the row removed has been made, so no SIGNOFF PASS is on record. The own clock check
+at ss reads 0.685 ns of skew against 0.6 ns, listed in signoff/pending. The retry-read figure and
+the figures of doc/integration.rst are those of the rtl_mend_3 layout (runs/rtl_mend_3.rst, sign-off
+10), which shares this layout's router database. No hand-off views or release run of rtl_mend_4
+exist yet.
 
 The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
 the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
@@ -47,26 +48,27 @@ now counts. Its open items are in signoff/pending.
 
 ### Base revision
 
-Layout of record: runs/rtl_mend_3.rst (6_final.odb SHA-256 d8a08bf7). The commit is the one at
+Layout of record: runs/rtl_mend_4.rst (6_final.odb SHA-256 ec4ddb12). Rows naming signoff_10 or rtl_mend_3 are of the
+rtl_mend_3 layout (6_final.odb d8a08bf7), which shares its router database. The commit is the one at
 which each run named in the last column was made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | +0.005 ns in func; tt, ff and shift meet | signoff_10 | 31ec159 |
-| hold, every corner and mode | >= 0 | +0.125 ns | signoff_10 | 31ec159 |
-| engine clock insertion delay, ss | <= 3.5 ns | 3.471 ns (own check, extracted); 1.924 ns at tt, 1.264 ns at ff | signoff_10 | 31ec159 |
-| engine clock skew, ss | <= 0.6 ns | 0.680 ns (own check): a miss; 0.351 ns at tt, 0.219 ns at ff; sign-off's port skew passes | signoff_10 | 31ec159 |
-| clock slew at register clock pins, tt | <= 150 ps | 163.85 ps on 3 of 8,130 pins, all on one leaf that the repair stage split: a miss | signoff_10 | 31ec159 |
+| engine clock setup, ss 1.60 V 100 C | WNS >= 0 | +0.160 ns in func; tt, ff and shift meet | signoff_11 | eaec238 |
+| hold, every corner and mode | >= 0 | +0.129 ns | signoff_11 | eaec238 |
+| engine clock insertion delay, ss | <= 3.5 ns | 3.474 ns (own check, extracted); 1.924 ns at tt, 1.265 ns at ff | signoff_11 | eaec238 |
+| engine clock skew, ss | <= 0.6 ns | 0.685 ns (own check): a miss; 0.354 ns at tt, 0.221 ns at ff; sign-off's port skew passes | signoff_11 | eaec238 |
+| clock slew at register clock pins, tt | <= 150 ps | 138.25 ps, none of 8,130 pins over | signoff_11 | eaec238 |
 | retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.559 ns (ss, sign-off 10's extraction); +3.078 ns from the retry flops | rtl_mend_3 | 31ec159 |
 | planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,493 and 83,728 placed | signoff_10 | 31ec159 |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_7 | 151d58c |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_3, signoff_10 | 31ec159 |
-| antennas | none | none (11 nets after the repair stage's route, cleared by its antenna rounds and one diode on a run) | rtl_mend_3, signoff_10 | 31ec159 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_4, signoff_11 | eaec238 |
+| antennas | none | none (113 nets after the repair stage's route, cleared by its antenna rounds and one diode on a run) | rtl_mend_4, signoff_11 | eaec238 |
 | slew and capacitance limits | none over | none over | signoff_10 | 31ec159 |
-| SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 0.392 ns worst, none of 172 pins over, func and shift (own check) | signoff_10 | 31ec159 |
-| power on the workload, static IR drop at ss | <= 3% per rail | 110.4 mW, 0.06% drop | signoff_10 | 31ec159 |
+| SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 0.375 ns worst, none of 172 pins over, func and shift (own check) | signoff_11 | eaec238 |
+| power on the workload, static IR drop at ss | <= 3% per rail | 110.4 mW, 0.06% drop | signoff_11 | eaec238 |
 | table events per cycle, transmit and receive payload rate | 100% | 100%, 100%, 100% | signoff_7, +test=workload | 151d58c |
 | sweep round | <= 2 x channels (48 cycles) | 24 cycles | signoff_7, +test=workload | 151d58c |
 | bench, coverage, mutants | pass | 16/16 items, lines 97.7%, branches 93.2%, mutants 93.3% (28 of 30), control mutants 90% (18 of 20) | signoff_10 | 31ec159 |
@@ -168,21 +170,17 @@ alongside other runs (runs/clean_build_1.rst), and about 40 minutes of sign-off 
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Base: clock-pin slew at tt reads 163.85 ps on 3 of 8,130 register clock pins, all on the
-  driver's half of one leaf, eng_clk_trunk_1_1_first1_0_0_out, that the repair stage after routing
-  split at the median of its sinks' cell middles; the cut left these registers on one net with
-  the clock pin of an SRAM about 450 um away (runs/rtl_mend_3.rst). rtl_mend_2 read 166.91 ps on 6
-  pins, with a diode that the split had stranded 509 um from its net's pins, a cause mended in the
-  repair stage (runs/clock_diodes_1.rst). Since eaec238 a leaf with an SRAM clock pin is cut where
-  its larger half spans least; no layout with that cut has been signed off yet.
-- Base: the own clock check at ss reads 0.680 ns of skew (3.471 ns of insertion meets); tt and ff
-  pass.
-- Base: the retry count keeps +0.559 ns through the timer copy's read, not 1.0 ns.
-- Base: setup at ss meets by +0.005 ns only (rtl_mend_2 +0.132 ns from the same router database).
+- Base: sign-off 11 on rtl_mend_4 failed only on the stale pending row for clocks, which was
+  then removed; a run of the sign-off command without it has not been made, so the base has no
+  SIGNOFF PASS yet (runs/rtl_mend_4.rst).
+- Base: the own clock check at ss reads 0.685 ns of skew on rtl_mend_4 (3.474 ns of insertion
+  meets); tt and ff pass.
+- Base: the retry count keeps +0.559 ns through the timer copy's read on rtl_mend_3, not 1.0 ns;
+  not yet read on rtl_mend_4.
 - Base: after a long stall of ``rtr_tx`` the copy held inside can be resent once more if the
   deadline set during the stall passes before the peer's ACK returns (doc/design_review.rst, H6).
   This follows the send table and is not changed.
-- Base: no hand-off views and no release run of rtl_mend_3 yet.
+- Base: no hand-off views and no release run of rtl_mend_4 yet.
 - Base: the repair stage's placement check failed a new buffer's padding with no padding set on it
   that the stage could find; the stage now repeats a failed check with no cell padded and checks
   the tie-cell gaps itself (runs/rtl_mend_2.rst). The cause was not found.
