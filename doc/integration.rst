@@ -7,8 +7,8 @@ register slave and interrupt are on ``fab_clk``. The behaviour at every port is 
 specification (doc/interface.rst). These notes list what the chip around the block must provide
 and respect, with the figures of the layout that is handed over.
 
-Unless stated otherwise, the figures come from the base revision's rtl_mend_3 layout with sign-off 10
-(runs/rtl_mend_3.rst), which is not signed off. A figure from an earlier layout names it.
+Unless stated otherwise, the figures come from the base revision's rtl_mend_4 layout with sign-off 12
+(runs/rtl_mend_4.rst), which passes sign-off. A figure from an earlier layout names it.
 
 Hand-off views
 --------------
@@ -94,29 +94,29 @@ The ECO revision has not yet been laid out on this base.
      - latest register
      - skew
    * - ss_100C_1v60
-     - 3.039 ns
-     - 3.191 ns
-     - 2.791 ns
-     - 3.471 ns
-     - 0.680 ns
+     - 3.038 ns
+     - 3.190 ns
+     - 2.789 ns
+     - 3.474 ns
+     - 0.685 ns
    * - tt_025C_1v80
-     - 1.698 ns
-     - 1.783 ns
-     - 1.572 ns
+     - 1.697 ns
+     - 1.782 ns
+     - 1.570 ns
      - 1.924 ns
-     - 0.351 ns
+     - 0.354 ns
    * - ff_n40C_1v95
      - 1.121 ns
      - 1.177 ns
-     - 1.045 ns
-     - 1.264 ns
-     - 0.219 ns
+     - 1.044 ns
+     - 1.265 ns
+     - 0.221 ns
 
 The port register mean is the figure to balance to. It comes from the sign-off command's clocks
 check, whose port registers all lie within 0.25 ns of it. The other columns come from our own
 clock check (tests/clock/check_clock_tree.tcl) on the sign-off's SPEF of each corner. At ss the
-skew is 80 ps over 0.6 ns; the latest register meets the 3.5 ns cap by 29 ps.
-``fab_clk`` reaches its port registers 0.862 ns after its pin at ss, 0.490 ns at tt and 0.333 ns
+skew is 85 ps over 0.6 ns; the latest register meets the 3.5 ns cap by 26 ps.
+``fab_clk`` reaches its port registers 0.865 ns after its pin at ss, 0.493 ns at tt and 0.334 ns
 at ff. The timing models of the hand-off views carry the tree's arrival at each port register as
 clock tree path arcs. The views have not yet been built for this layout.
 
@@ -220,36 +220,36 @@ arrival edge. Each port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded wit
    * - host streams (west)
      - 5.5 ns
      - 12.195 - 5.5 - 0.37 = 6.3 ns
-     - 1.942 ns
-     - 4.383 ns
-     - 0.185 ns
-     - 0.257 ns
+     - 1.903 ns
+     - 4.378 ns
+     - 0.189 ns
+     - 0.256 ns
    * - router ports (east)
      - 4.9 ns
      - 12.195 - 4.9 - 0.37 = 6.9 ns
-     - 1.164 ns
-     - 4.934 ns
-     - 0.191 ns
-     - 0.308 ns
+     - 1.182 ns
+     - 4.880 ns
+     - 0.199 ns
+     - 0.307 ns
    * - AHB-Lite and ``irq`` (south)
      - 9.0 ns
      - 20 - 9.0 - 0.6 = 10.4 ns
      - 7.794 ns
-     - 8.173 ns
+     - 8.192 ns
      - 0.150 ns
-     - 0.295 ns
+     - 0.294 ns
    * - scan ports, shift mode (south)
      - 16 ns
      - 40 - 16 = 24 ns
-     - 20.482 ns
-     - 21.774 ns
-     - 0.172 ns
-     - 0.277 ns
+     - 20.491 ns
+     - 21.779 ns
+     - 0.168 ns
+     - 0.308 ns
 
 The slacks are the worst of each interface in the sign-off timing reports
 (build/signoff/swr_engine/timing/MODE/CORNER/sta.tsv), read by flow/scripts/port_slacks.py: the
 functional interfaces in func, the scan ports in shift. The tightest port path is ``rtr_tx_ready``
-into the transmit scheduler's ``sending`` register, which uses 5.74 ns of its 6.9 ns. The scan
+into the transmit scheduler's ``sending`` register, which uses 5.72 ns of its 6.9 ns. The scan
 budget is 40% of the 40 ns shift period on each scan port.
 
 Resets
@@ -270,7 +270,7 @@ therefore cuts it off without ``rtr_tx_eop`` or ``m_axis_tlast``, and the router
 must discard that partial packet or message.
 
 With ``test_mode`` high the pins drive every register's reset directly, and the bound from each
-pin is one shift period (40 ns), met at the registers with 35.73 ns to spare at ss. The release is then
+pin is one shift period (40 ns), met at the registers with 35.72 ns to spare at ss. The release is then
 asynchronous to the clocks, so the tester must release a reset with the clocks stopped or well
 away from their edges.
 
@@ -412,7 +412,7 @@ block's timing reads it with a 10% derate each way. Timing figures that rest on 
 The view caps the address and mask pins at 0.04 ns, which no cell meets, and its tables reach 0.04
 ns of input slew only. The flow reads a copy that caps them at the library's default_max_transition
 of 0.5 ns instead, and ``make signoff`` checks them against 0.5 ns at ss on the final layout
-(``tests/sram_slew``): the worst is 0.392 ns, none of the 172 pins over. Sign-off itself holds them to the block's design-wide 1.0 ns. The block's
+(``tests/sram_slew``): the worst is 0.375 ns, none of the 172 pins over. Sign-off itself holds them to the block's design-wide 1.0 ns. The block's
 abstract and timing models cover the macros, but chip-level LVS and any simulation of the netlist
 need the kit's own views of them.
 
@@ -428,7 +428,7 @@ onto their met4 supply bars (vccd1, vssd1). The chip's grid must join every stra
 met5 is obstructed over the whole block apart from the supply pins.
 
 The block routes signals on met1 to met4 and power on met4 and met5. Its own static drop is held to
-3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 10
+3% of 1.60 V (48 mV) per rail at the slow corner, measured from the met5 straps, and sign-off 12
 found 0.962 mV (0.06%) with each SRAM taken as 5 mW. The drop of the chip grid adds to this, so the
 chip's IR budget must be shared out between the two levels. The block draws 110.4 mW on the
 sustained workload at the slow corner, of which 73.6 mW is in the SRAMs.

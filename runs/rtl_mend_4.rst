@@ -1,5 +1,5 @@
-rtl_mend_4: the base with the SRAM-aware leaf cut, and sign-off 11
-==================================================================
+rtl_mend_4: the base with the SRAM-aware leaf cut, and sign-offs 11 and 12
+==========================================================================
 
 The RTL and every stage up to routing are those of rtl_mend_3 (runs/rtl_mend_3.rst); the router's
 database is the same file. The repair stage after routing ran again from it at commit eaec238,
@@ -58,6 +58,27 @@ worst, none of 172 pins over 0.5 ns) and the floorplan check pass. The own clock
 on skew, 0.685 ns against 0.6 ns (insertion 3.474 ns); tt reads 1.924 and 0.354 ns, ff 1.265 and
 0.221 ns.
 
-Not done here: a sign-off command run with the row removed, the retry-read figure, the
-integration notes' figures (they stay those of rtl_mend_3), the hand-off views, a release run and
-the layout ECO on this base.
+Sign-off 12
+-----------
+
+``signoff run signoff/swr_engine.toml -j 8 --out build/signoff/swr_engine12`` at commit 303b7c1,
+with the clocks row removed from signoff/pending, on the same final database (6_final.odb
+``ec4ddb12``), from a fresh checkout whose build folder kept the layout:
+
+::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS swr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal sign-off 11's: setup +0.160 ns (0.15966) and hold +0.129 ns, 50,762 timed
+endpoints, 110.38 mW, IR drop 0.962 mV. The per-interface port slacks read by
+flow/scripts/port_slacks.py are the same from both runs' timing tables, and doc/integration.rst
+now quotes them, with the clock table from the own clock checks of sign-off 11 (the same SPEF) and
+the reset recovery bound in shift at ss, 35.72 ns to spare (``u_table/u_store/tx_rings[150]``).
+
+flow/scripts/retry_timing.tcl on this layout with sign-off 12's ss extraction: the timer copy's
+read of the retry count reaches the deadline flops with +0.587 ns
+(``u_table/u_arb/queue[0].u_queue/out_data[20]`` to ``u_table/u_store/windows[1738]``), against the
+1.0 ns that doc/spec.rst asks for the ECO's select; from the records' retry flops +3.093 ns.
+
+Not done here: a release run of this layout.

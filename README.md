@@ -15,25 +15,22 @@ The picture is the routed GDS of runs/rtl_mend_4.rst, drawn by flow/scripts/gds_
 met2 red, met3 green, over the cells' outlines. The eight SRAMs sit in rows along the top and bottom
 edges, and the logic between them.
 
-**Status: neither revision is signed off or released.** The base revision of record is the
-rtl_mend_4 layout (runs/rtl_mend_4.rst, sign-off 11), the layout of a build from an empty build
-folder at eaec238 (`make -k signoff-base`; the stages up to routing ran at 775507c, whose inputs
-to them are the same, and the repair stage after routing from the kept router database). Its RTL
-bounds the table's grants, keeps a number from being resent while a copy of it is still inside the
-block, fails a channel at the retry limit before the nothing-to-resend test, and makes the AHB
-slave wait for the engine's state after a fabric reset (doc/design_review.rst, Review of the grant,
-resend and reset mends). The flow's SRAM views cap the address and mask pins at the library's
-0.5 ns, and the repair stage cuts a clock leaf with an SRAM clock pin where its larger half spans
-least. Sign-off 11 passed 29 checks: setup at ss meets by +0.160 ns and hold by +0.129 ns, clock-pin
-slew at tt reads 138.25 ps with none over 150, and electrical, antennas, DRC, LVS, power
-(110.4 mW), IR drop and the record pass; the SRAM pins reach 0.375 ns against the library's 0.5 ns
-(own check). Its verdict was SIGNOFF FAIL, on one item only: the pending row for clocks, under
-which nothing failed any more. The row was removed after the run, and no run of the sign-off
-command with the row removed has been made, so no SIGNOFF PASS is on record. The own clock check
-at ss reads 0.685 ns of skew against 0.6 ns, listed in signoff/pending. The retry-read figure and
-the figures of doc/integration.rst are those of the rtl_mend_3 layout (runs/rtl_mend_3.rst, sign-off
-10), which shares this layout's router database. No hand-off views or release run of rtl_mend_4
-exist yet.
+**Status: the base revision is signed off (SIGNOFF PASS, sign-off 12); the ECO revision is not.**
+The base revision of record is the rtl_mend_4 layout (runs/rtl_mend_4.rst), the layout of a build
+from an empty build folder at eaec238 (`make -k signoff-base`; the stages up to routing ran at
+775507c, whose inputs to them are the same, and the repair stage after routing from the kept router
+database). Its RTL bounds the table's grants, keeps a number from being resent while a copy of it is
+still inside the block, fails a channel at the retry limit before the nothing-to-resend test, and
+makes the AHB slave wait for the engine's state after a fabric reset (doc/design_review.rst, Review
+of the grant, resend and reset mends). The flow's SRAM views cap the address and mask pins at the
+library's 0.5 ns, and the repair stage cuts a clock leaf with an SRAM clock pin where its larger half
+spans least. Sign-off 12 (`signoff run signoff/swr_engine.toml`, at 303b7c1) reads SIGNOFF PASS with
+30 checks passed: setup at ss meets by +0.160 ns and hold by +0.129 ns, clock-pin slew at tt reads
+138.25 ps with none over 150, and electrical, antennas, DRC, LVS, power (110.4 mW), IR drop and the
+record pass; the SRAM pins reach 0.375 ns against the library's 0.5 ns (own check). Two own checks
+stay open in signoff/pending: the clock skew at ss, 0.685 ns against 0.6 ns, and the retry-read
+slack kept for the ECO, +0.587 ns against 1.0 ns. doc/integration.rst quotes this layout's figures.
+No release run of rtl_mend_4 exists yet.
 
 The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
 the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
@@ -59,12 +56,12 @@ which each run named in the last column was made.
 | engine clock insertion delay, ss | <= 3.5 ns | 3.474 ns (own check, extracted); 1.924 ns at tt, 1.265 ns at ff | signoff_11 | eaec238 |
 | engine clock skew, ss | <= 0.6 ns | 0.685 ns (own check): a miss; 0.354 ns at tt, 0.221 ns at ff; sign-off's port skew passes | signoff_11 | eaec238 |
 | clock slew at register clock pins, tt | <= 150 ps | 138.25 ps, none of 8,130 pins over | signoff_11 | eaec238 |
-| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.559 ns (ss, sign-off 10's extraction); +3.078 ns from the retry flops | rtl_mend_3 | 31ec159 |
+| retry count's slack to the deadline through the timer copy's read, kept for the ECO | >= 1.0 ns | +0.587 ns (ss, sign-off 12's extraction): a miss, listed in signoff/pending; +3.093 ns from the retry flops | signoff_12 | 303b7c1 |
 | planned size | about 37,000 cells (an estimate) | corrected plan about 64,000 after synthesis and 80,000 placed (doc/spec.rst, Size); measured 64,493 and 83,728 placed | signoff_10 | 31ec159 |
 | channels | 24 to 40, nearest the planned size | 24 | placement_1 (78,194 cells at 32) | not recorded |
 | starting utilization, outline | 45%, 3:2 | 45% at the floorplan, 2955.50 x 1972.00 um die (5.828 mm2) | floorplan check in signoff_7 | 151d58c |
 | global routing, met1 to met4 | no overflow | none, 6.81 m of wire | route_6 | 2cf602d |
-| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_4, signoff_11 | eaec238 |
+| detailed routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS matches | rtl_mend_4, signoff_12 | eaec238, 303b7c1 |
 | antennas | none | none (113 nets after the repair stage's route, cleared by its antenna rounds and one diode on a run) | rtl_mend_4, signoff_11 | eaec238 |
 | slew and capacitance limits | none over | none over | signoff_10 | 31ec159 |
 | SRAM address and mask pin slew, ss | <= 0.5 ns (the library's default) | 0.375 ns worst, none of 172 pins over, func and shift (own check) | signoff_11 | eaec238 |
@@ -78,6 +75,7 @@ which each run named in the last column was made.
 | cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b with the later fixes applied | signoff_10 | 31ec159 |
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
 | hand-off views | build from the Makefile | not built for this layout; those of runs/views_3.rst are of the route_repair_5 base | views_3 | 2e42a57 |
+| routed layout and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`signoff run signoff/swr_engine.toml`) | signoff_12 | 303b7c1 |
 
 ### ECO revision (backoff)
 
@@ -170,17 +168,14 @@ alongside other runs (runs/clean_build_1.rst), and about 40 minutes of sign-off 
 
 The open items are in signoff/pending, with the run that measured each:
 
-- Base: sign-off 11 on rtl_mend_4 failed only on the stale pending row for clocks, which was
-  then removed; a run of the sign-off command without it has not been made, so the base has no
-  SIGNOFF PASS yet (runs/rtl_mend_4.rst).
 - Base: the own clock check at ss reads 0.685 ns of skew on rtl_mend_4 (3.474 ns of insertion
   meets); tt and ff pass.
-- Base: the retry count keeps +0.559 ns through the timer copy's read on rtl_mend_3, not 1.0 ns;
-  not yet read on rtl_mend_4.
+- Base: the retry count keeps +0.587 ns through the timer copy's read on rtl_mend_4, not 1.0 ns
+  (sign-off 12's extraction).
 - Base: after a long stall of ``rtr_tx`` the copy held inside can be resent once more if the
   deadline set during the stall passes before the peer's ACK returns (doc/design_review.rst, H6).
   This follows the send table and is not changed.
-- Base: no hand-off views and no release run of rtl_mend_4 yet.
+- Base: no release run of rtl_mend_4 yet.
 - Base: the repair stage's placement check failed a new buffer's padding with no padding set on it
   that the stage could find; the stage now repeats a failed check with no cell padded and checks
   the tie-cell gaps itself (runs/rtl_mend_2.rst). The cause was not found.
