@@ -17,7 +17,7 @@ Hand-off views
 ``build/views/base``, and ``make views REVISION=eco`` does the same for the ECO revision, whose
 database it takes from the layout ECO's results (``build/layout_eco``). ``manifest.tsv`` in the
 same folder holds the size and SHA-256 of every view. runs/views_1.rst records the first build,
-and runs/views_2.rst that of the route_6 layout.
+runs/views_2.rst that of the route_6 layout, and runs/views_8.rst that of the rtl_mend_4 layout.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ clock check (tests/clock/check_clock_tree.tcl) on the sign-off's SPEF of each co
 skew is 85 ps over 0.6 ns; the latest register meets the 3.5 ns cap by 26 ps.
 ``fab_clk`` reaches its port registers 0.865 ns after its pin at ss, 0.493 ns at tt and 0.334 ns
 at ff. The timing models of the hand-off views carry the tree's arrival at each port register as
-clock tree path arcs. The views have not yet been built for this layout.
+clock tree path arcs. The base views of this layout are recorded in runs/views_8.rst.
 
 Pins
 ----

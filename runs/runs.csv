@@ -84,3 +84,4 @@ signoff_10,sign-off,0.005,0,0.125,,0,724163,83728,"rtl_mend_3 layout: SIGNOFF OP
 rtl_mend_4,route repair,0.160,0,0.129,0,0,724161,83727,"repair stage from the rtl_mend_3 router database at eaec238 with the SRAM-aware leaf cut: 39 leaves split (SRAM pins alone on one half); detailed route 4,050 s to 0 violations; 113 antenna nets cleared; figures from sign-off 11"
 signoff_11,sign-off,0.160,0,0.129,,0,724161,83727,"rtl_mend_4 layout: 29 passed; clock-pin slew at tt 138.25 ps, none over; SIGNOFF FAIL only on the stale pending row swr_engine:clocks, removed after the run; own clock check skew 0.685 ns at ss (fails); SRAM slew 0.375 ns"
 signoff_12,sign-off,0.160,0,0.129,,0,724161,83727,"rtl_mend_4 layout with the clocks row removed: SIGNOFF PASS, 30 passed; figures equal to sign-off 11; retry read +0.587 ns (retry flops +3.093 ns)"
+views_8,hand-off views,,,,,,,,"base views of rtl_mend_4 from sign-off 12 SPEF; LEF reads back with 281 pins; SDC round trip equal in func and shift; tns 0 in every model"

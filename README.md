@@ -74,7 +74,7 @@ which each run named in the last column was made.
 | scan flush, all chains | pass | pass on the routed database, nine chains | signoff_10 | 31ec159 |
 | cycle-exact trace of the restructured table | match | 9,508 cycles match the table RTL of dbdf99b with the later fixes applied | signoff_10 | 31ec159 |
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
-| hand-off views | build from the Makefile | not built for this layout; those of runs/views_3.rst are of the route_repair_5 base | views_3 | 2e42a57 |
+| hand-off views | build from the Makefile | built (`make views REVISION=base`): LEF with 281 pins, Liberty and sign-off SPEF at ss, tt, ff, func and shift SDC | views_8 | 9558b37 |
 | routed layout and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`signoff run signoff/swr_engine.toml`) | signoff_12 | 303b7c1 |
 
 ### ECO revision (backoff)
@@ -209,7 +209,7 @@ The open items are in signoff/pending, with the run that measured each:
   (runs/bench_fold_1.rst). The folded runs have not run at gate level, and only the next release
   run can show the release's figures.
 
-The hand-off views of the base revision were built from the route_repair_5 layout
-(runs/views_3.rst) and those of the ECO revision from ECO layout 10 (runs/views_7.rst); sign-off has
-passed neither layout. The release runs of the base and of the ECO revision from clean build 2
+The hand-off views of the base revision were built from the rtl_mend_4 layout (runs/views_8.rst),
+which sign-off 12 passed, and those of the ECO revision from ECO layout 10 (runs/views_7.rst), which
+sign-off has not passed. The release runs of the base and of the ECO revision from clean build 2
 failed on their open items (runs/release_2.rst, runs/release_3.rst).
