@@ -30,7 +30,8 @@ spans least. Sign-off 12 (`signoff run signoff/swr_engine.toml`, at 303b7c1) rea
 record pass; the SRAM pins reach 0.375 ns against the library's 0.5 ns (own check). Two own checks
 stay open in signoff/pending: the clock skew at ss, 0.685 ns against 0.6 ns, and the retry-read
 slack kept for the ECO, +0.587 ns against 1.0 ns. doc/integration.rst quotes this layout's figures.
-No release run of rtl_mend_4 exists yet.
+A release run (`signoff run --release`) on this layout in the working checkout also reads SIGNOFF
+PASS (runs/release_4.rst).
 
 The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
 the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
@@ -76,6 +77,7 @@ which each run named in the last column was made.
 | protocol models | no error | three searches clean, each under a minute | make model | not recorded |
 | hand-off views | build from the Makefile | built (`make views REVISION=base`): LEF with 281 pins, Liberty and sign-off SPEF at ss, tt, ff, func and shift SDC | views_8 | 9558b37 |
 | routed layout and sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`signoff run signoff/swr_engine.toml`) | signoff_12 | 303b7c1 |
+| release | `--release` passes | SIGNOFF PASS, 30 passed, in the working checkout | release_4 | c8187ae |
 
 ### ECO revision (backoff)
 
@@ -175,7 +177,8 @@ The open items are in signoff/pending, with the run that measured each:
 - Base: after a long stall of ``rtr_tx`` the copy held inside can be resent once more if the
   deadline set during the stall passes before the peer's ACK returns (doc/design_review.rst, H6).
   This follows the send table and is not changed.
-- Base: no release run of rtl_mend_4 yet.
+- Base: the release run of rtl_mend_4 (runs/release_4.rst) read the layout in the working checkout,
+  not in a clone built from nothing.
 - Base: the repair stage's placement check failed a new buffer's padding with no padding set on it
   that the stage could find; the stage now repeats a failed check with no cell padded and checks
   the tie-cell gaps itself (runs/rtl_mend_2.rst). The cause was not found.
