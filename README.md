@@ -138,7 +138,8 @@ OpenROAD and Yosys (read_slang), the sky130A PDK with its SRAM macros, Verilator
 | `make views REVISION=base`, `make views REVISION=eco` | the hand-off views of one revision under build/views: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC of func and shift, with a manifest of sizes and checksums |
 | `make eco-verify` | the ECO revision's bench, coverage, mutants, BACKOFF-clear traces and the backoff runs on the base (eco/README.rst) |
 | `make layout-eco`, `make layout-eco-grt` | the layout ECO on the base's final database, to GDS or to global routing |
-| `make layout-eco-followup` | a trial repair stage on the routed ECO database (eco/followup.tcl): listed cells sized, antenna nets routed anew with jumpers and diodes; its router stalled on ECO layout 8, so it is not part of `make layout-eco` |
+| `make layout-eco-followup` | a trial repair stage on the routed ECO database (eco/followup.tcl): listed cells sized, antenna nets routed anew with jumpers and diodes; its router stalled on ECO layout 8, so it is not part of `make layout-eco` or CI; it last ran as committed at 3c9e929 (runs/eco_layout_8.rst) |
+| `make route ROUTE_REPAIR=0 ANTENNA_BUFFERS=1` | the earlier antenna buffer stage (flow/scripts/antenna_buffers.tcl) in place of the repair stage; not part of the build or CI since the repair stage places those buffers; it last ran as committed at 05bab9c (runs/antenna_buffers_1.rst) |
 | `eco/scripts/probe/select_equiv.sh`, `sta eco/scripts/probe/select_cells.tcl` | the deadline select proved equal to that of ECO layout 7 (and a wrong one told apart); cell delays of the retry test's forms at ss |
 | `openroad -exit tests/route_repair/clock_diode_case.tcl` with `ODB` set | the repair stage's clock diode check on a routed database: passes on the layout as it stands, fails with one clock diode moved 300 um |
 | `openroad -exit tests/route_repair/tie_gap_case.tcl` with `ODB` set | the repair stage's tie-gap check on a routed database: passes on a buffer where the flow put it, fails on one moved against a tie cell |
