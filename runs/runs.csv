@@ -86,3 +86,4 @@ signoff_11,sign-off,0.160,0,0.129,,0,724161,83727,"rtl_mend_4 layout: 29 passed;
 signoff_12,sign-off,0.160,0,0.129,,0,724161,83727,"rtl_mend_4 layout with the clocks row removed: SIGNOFF PASS, 30 passed; figures equal to sign-off 11; retry read +0.587 ns (retry flops +3.093 ns)"
 views_8,hand-off views,,,,,,,,"base views of rtl_mend_4 from sign-off 12 SPEF; LEF reads back with 281 pins; SDC round trip equal in func and shift; tns 0 in every model"
 release_4,release,0.160,0,0.129,,0,724161,83727,"signoff run --release on rtl_mend_4 in the working checkout: SIGNOFF PASS, 30 passed; own checks not repeated (sign-off 11)"
+eco_layout_12,layout ECO,,,,,,,259,"on rtl_mend_4 at 303b7c1: 259 cells added before diodes, 8 resized; router at 22 violations in its 45th iteration at the session landing, no final database"

@@ -33,8 +33,11 @@ slack kept for the ECO, +0.587 ns against 1.0 ns. doc/integration.rst quotes thi
 A release run (`signoff run --release`) on this layout in the working checkout also reads SIGNOFF
 PASS (runs/release_4.rst).
 
-The ECO revision has no layout on the mended RTL. eco/backoff.patch applies to the current RTL, and
-the ECO bench passes with the new cases (`make eco-bench`). ECO layout 11, the layout ECO on the
+The ECO revision has no finished layout on the mended RTL. eco/backoff.patch applies to the current
+RTL, and the ECO bench passes with the new cases (`make eco-bench`). ECO layout 12, the layout ECO on
+the signed-off rtl_mend_4 base, added 259 cells before any antenna diode (over the limit of 250) and
+was still in its router, at 22 violations in the 45th iteration, when this state was committed
+(runs/eco_layout_12.rst). ECO layout 11, the layout ECO on the
 earlier rtl_mend_1 base, was stopped in its router at 137 violations after 45 iterations, having
 added 255 cells before any antenna diode (runs/eco_layout_11.rst). The ECO revision of record is
 still ECO layout 10 (runs/eco_layout_10.rst, ECO sign-off 5), built on the route_repair_5 base with
@@ -183,7 +186,8 @@ The open items are in signoff/pending, with the run that measured each:
 - Base: the repair stage's placement check failed a new buffer's padding with no padding set on it
   that the stage could find; the stage now repeats a failed check with no cell padded and checks
   the tie-cell gaps itself (runs/rtl_mend_2.rst). The cause was not found.
-- ECO: no finished layout on the mended RTL. ECO layout 11, on rtl_mend_1, was stopped in its
+- ECO: no finished layout on the mended RTL. ECO layout 12, on rtl_mend_4, counts 259 cells added
+  before any diode and had not finished routing (runs/eco_layout_12.rst). ECO layout 11, on rtl_mend_1, was stopped in its
   router at 137 violations after 45 iterations, with 255 cells added before any diode
   (runs/eco_layout_11.rst). The rows below and in signoff/pending are of ECO layout 10 on
   route_repair_5, with the RTL before the mends; its cell count, diodes included, is 365 against
