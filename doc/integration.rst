@@ -81,7 +81,7 @@ it, so a neighbour whose port flops see the clock at that time gets exactly the 
 timing. The chip tree should therefore deliver ``eng_clk`` to the block pin earlier than to the
 neighbours' port flops by this mean.
 
-The ECO revision has not yet been laid out on this base.
+The ECO revision has no finished layout on this base yet (runs/eco_layout_12.rst).
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +446,13 @@ The ECO is a script on the routed base database whose limit is 250 standard cell
 ECO layout 10, the ECO revision of record, was built on an earlier base (route_repair_5, with the
 RTL before the grant, resend and reset mends): it added 250 cells and 115 antenna diodes, 365
 cells against that limit, moved none and resized 11 in place, seven of them TIMEOUT and ``now`` registers
-grown to flops whose clock pin keeps its shape (runs/eco_layout_10.rst). No ECO layout on the rtl_mend_3 base
-exists. Macros, pins and the clock tree stay as they are, so the pin positions, the SRAM placement
+grown to flops whose clock pin keeps its shape (runs/eco_layout_10.rst). No finished ECO layout on the rtl_mend_4 base
+exists yet (runs/eco_layout_12.rst). Macros, pins and the clock tree stay as they are, so the pin positions, the SRAM placement
 and the supply pins above hold for both revisions, and the LEF abstract is byte for byte the
 base's (runs/views_5.rst). The new flop joins an existing clock leaf and scan chain 4, which has
 994 registers in the ECO revision against 993 in the base. The GDS, netlist, timing models, SPEF
 and SDC differ and come from ``build/views/eco``. The ECO revision has its own sign-off
 (``swr_engine-eco``) with the same targets; on ECO layout 10 it read 109.25 mW on the workload,
 3.546 ns of insertion and 0.672 ns of skew at ss, and setup at ss that misses by 0.578 ns on the
-path from the record's retry count through the new select (runs/eco_signoff_5.rst). Neither
-revision is signed off.
+path from the record's retry count through the new select (runs/eco_signoff_5.rst). The base
+revision is signed off (sign-off 12); the ECO revision is not.
